@@ -1,0 +1,600 @@
+Massif-HME design specification
+================================
+
+Massif-HME is the hash-based motion search engine of one encoder core. It
+hashes every reference frame as the encoder writes it, keeps the block hashes
+of the last four references in a hash table, and answers encoder queries with
+the positions whose block hash equals the query's. The engine is built in
+ASAP7 for 1.0 GHz at the SS corner.
+
+The top level ``hme_top`` holds the pixel input, the hash pipeline, the line
+buffers, the distributor, the query router, the response merge, the register
+block and the MBIST controller. Four copies of the hardened partition
+``hme_slice`` hold the table. The ports and registers are specified in
+the interface specification (doc/interface.rst), and the integration notes
+(doc/integration.rst) cover what a chip team needs to place the block.
+
+Frames and stripes
+------------------
+
+A reference of width W and height H (FRAME register, 16 to 2048 each) is
+written as S = ceil(W / 64) column stripes, left to right. Stripe s covers
+the positions x = 64s to 64s + 63. Each stripe is sent as H stripe rows, top
+to bottom, and every stripe row carries 80 pixels, x = 64s to 64s + 79, in 20
+beats of four pixels. The 16 pixels beyond the stripe's own columns are
+needed because the 16x16 block at the stripe's last position reaches 15
+columns further. Pixels beyond the frame's right edge are padding. They are
+hashed, but no position that they reach is inserted.
+
+Pixel p(x, y) is one byte. A beat carries p(x..x+3, y) with p(x, y) in bits
+7:0.
+
+Hash functions
+--------------
+
+Every hash is CRC-32C (Castagnoli polynomial 0x1EDC6F41, reflected, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over a sequence of bytes, with each
+byte taken least significant bit first. The check value of the ASCII string
+"123456789" is 0xE3069283. A 32-bit hash that feeds a further CRC is fed as
+four bytes, most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hash
+     - bytes in order
+   * - row R(x, y)
+     - p(x, y), p(x+1, y), ..., p(x+7, y)
+   * - 8x8 B8(x, y)
+     - R(x, y), R(x, y+1), ..., R(x, y+7)
+   * - pair T(x, y)
+     - B8(x, y), B8(x+8, y)
+   * - 16x16 B16(x, y)
+     - T(x, y), T(x, y+8)
+
+The byte order of the chained stages matters. CRC-32C is linear over GF(2),
+and with the hash fed least significant byte first, each stage would weight
+its inputs by plain powers of x. Two different blocks then hash equally in
+common content: in B8 the last four pixels of one row share a weight with the
+first four of the next, and in B16 the top right and bottom left 8x8 hashes
+share a weight, so swapping them leaves B16 unchanged. Feeding each hash most
+significant byte first applies a byte reversal between the stages, which does
+not commute with the CRC step. The reference model tests both cases.
+
+An 8x8 position (x, y) exists for x <= W - 8 and y <= H - 8, and a 16x16
+position for x <= W - 16 and y <= H - 16.
+
+Running 8x8 state
+~~~~~~~~~~~~~~~~~
+
+B8 is computed without storing eight rows of row hashes. For each of the 72
+row positions of a stripe, the hash pipeline keeps a 32-bit state S(x) that
+holds the CRC register after the newest seven row hashes of that column, with
+the initial value applied and without the final XOR. Let step(s, w) be the
+CRC register after feeding the four bytes of w into register s, and
+z(s) = step(s, 0). Because step is linear, a word fed seven
+words before the end contributes z^7(step(0, w)) to the register, and the
+initial value contributes z^n(0xFFFFFFFF) after n words. When R(x, y) arrives
+and y >= 7:
+
+- B8(x, y-7) = step(S(x), R(x, y)) XOR 0xFFFFFFFF
+- S(x) becomes step(S(x), R(x, y)) XOR z^7(step(0, R(x, y-7))) XOR K, where
+  K = z^8(0xFFFFFFFF) XOR z^7(0xFFFFFFFF) moves the initial value's
+  contribution one word later.
+
+For y < 7 the state only accumulates, S(x) = step(S(x), R(x, y)), and no B8
+is formed. S(x) is set to 0xFFFFFFFF at the first row of every stripe.
+R(x, y-7) comes from the row-hash line buffer. The reference model holds the
+exact value of K and checks the running form against the direct definition.
+
+Flat blocks
+-----------
+
+A block is flat when each of its rows is constant, or each of its columns is
+constant. Flat blocks are counted in FLAT_COUNT and are never inserted. The
+hash pipeline keeps, for each row position, the number of consecutive rows
+whose eight or sixteen pixels are equal, and for each pixel column the number
+of consecutive rows in which the pixel equals the one above. Both counts
+saturate and restart at each stripe's first row.
+
+Line buffers
+------------
+
+Four ``fakeregfile_128x64`` two-port macros hold 1,024 hashes, two to a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - macros
+     - content
+     - read and write
+   * - row
+     - 2
+     - R of the last 7 rows at 72 positions (504 hashes)
+     - R(x, y-7) is read and R(x, y) written in its place
+   * - pair
+     - 2
+     - T of the last 8 rows at 64 positions (512 hashes)
+     - T(x, y-15) is read and T(x, y-7) written in its place
+
+A read and a write of the same word never fall in one cycle.
+
+Hash table
+----------
+
+The key is the 32-bit block hash h. The slice is h[1:0], the bucket within
+the slice h[12:2] (bank h[4:2], word h[12:5]) and the stored tag h[27:13]. A
+candidate therefore equals the query on h[27:0] and on block size.
+
+.. list-table:: Entry (40 bits)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - x
+     - 39:29
+     - position column; 2047 marks an empty entry
+   * - y
+     - 28:18
+     - position row
+   * - slot
+     - 17:16
+     - reference slot
+   * - size
+     - 15
+     - 0 for 8x8, 1 for 16x16
+   * - tag
+     - 14:0
+     - h[27:13]
+
+A bank word (``fakeram_256x128``) holds three entries in bits 39:0, 79:40 and
+119:80, and an 8-bit link in bits 127:120 to an overflow node (0 is none).
+The chain store is the two ``fakeram_256x64`` macros read and written at one
+address as a 128-bit node with the same layout (the low macro holds bits
+63:0), with bits 127:120 zero. Node 0 is reserved, so a slice has 255 nodes.
+A bucket links at most one node, so a bucket holds at most six entries. A
+256-bit map of flip-flops marks the free nodes.
+
+An empty word is three entries with x = 2047 and all other bits zero, and
+link 0.
+
+Insert rule
+~~~~~~~~~~~
+
+An insertion carries the key, the position, the block size and the current
+slot c. It is decided on the bucket and its node, in this order:
+
+1. Duplicate: an entry with the same tag, size and slot exists. The insertion
+   is dropped. The current slot is not live while it is inserted, so this
+   compare uses the slot mask of the insertion (slot c only), not the live
+   slots.
+2. Cap: an entry of slot c exists. The insertion is dropped. A reference keeps
+   at most one entry in a bucket.
+3. Empty: an empty entry exists. The insertion is written to the first one,
+   in the bank word first (entries 0, 1, 2), then in the node.
+4. Allocate: the bucket has no node and a node is free. The lowest free node
+   is allocated, linked, and the entry is written to its entry 0.
+5. Replace: the entry whose slot is the oldest of those present is replaced,
+   if that slot is older than c (the first such entry in the same order as
+   rule 3). Otherwise the insertion is dropped as full.
+
+Without rule 2, a reference makes about 500 insertions per bucket (4.08
+million over 8,192 buckets) and rule 5 would let it evict every older
+reference within its first stripe, while it is itself not yet visible. With
+rule 2 each bucket holds at most one entry of each reference, and rule 5
+evicts only the oldest reference's entry.
+
+The insertions of one reference may reach a bucket in any order, so which of
+a reference's keys a bucket keeps is not fixed. Every insertion that leaves
+the hash pipeline has exactly one outcome: written, duplicate, cap or full.
+Insertions that the distributor's or the slice's filters drop count as
+duplicates.
+
+Reference slots
+---------------
+
+The four slots have an age order and a live bit each. The slot control in the
+top level runs a reference as follows.
+
+1. A beat with s_pix_tuser set starts a reference. If a reference is still in
+   progress, it ends there. The stream is held not ready from this beat on.
+2. When every insertion of the previous reference has retired in every slice,
+   its slot is made live and STATUS.REF_DONE is set.
+3. The new reference takes a slot that has never held a reference since the
+   table was cleared, else the oldest slot. That slot is made not live, and
+   every slice scrubs it: its entries are emptied, and nodes left empty are
+   unlinked and freed. STATUS.REF_DONE is cleared.
+4. When the scrub is done in every slice, the slot becomes the newest, the
+   stream is ready again, and the starting beat is taken as the first beat
+   of the reference.
+5. After H rows of S stripes the reference is complete, and step 2 follows
+   without waiting for another start. Beats between the end of a reference
+   and the next start are accepted and ignored.
+
+Queries compare only entries of live slots, using the live mask that is in
+force when the query is accepted. A query accepted after REF_DONE sees every
+entry that the reference kept. A query never sees the reference that is
+being inserted, because its slot is not live until all its insertions have
+retired, and a query accepted before the scrub reaches a bank long before
+the first insertion of the new reference does (a slice answers a query
+within 16 cycles, and a scrub takes over 500).
+
+The scrub starts only after every insertion of the previous reference has
+retired. An insertion that has read its bucket and writes it back later would
+otherwise restore entries that the scrub has just cleared.
+
+Query result
+------------
+
+A query carries h and the block size. The slice compares the query with the
+three entries of the bank word and, if the bucket links a node, with the three
+of the node. An entry hits when it is not empty, its tag and size equal the
+query's, and its slot is live. The response carries the number of hits
+(0 to 6) and one candidate (slot, y, x) per hit, packed from candidate 0 in
+the order bank entries 0 to 2, then node entries 0 to 2. Unused candidates
+are zero. A reference never has two entries with the same tag and size in a
+bucket, so a response never holds two candidates of one slot.
+
+Responses leave in query order. The merge in the top level holds up to eight
+outstanding queries in a reorder buffer, and a response that is the oldest
+outstanding goes straight to the candidate port register.
+
+Slice pipeline
+--------------
+
+The distributor keeps a queue for each slice that takes up to 2P insertions a
+cycle and sends up to two. It drops an insertion whose key, size and slot
+equal one of the last four sent to the same slice, which keeps short repeated
+patterns from filling the lanes. Rule 1 would drop it anyway, and no entry
+is freed within a reference, so this is safe.
+
+A slice takes up to two insertions a cycle on two lanes into its input
+queue. An in-flight filter drops an insertion whose key, size and slot equal
+one that is already in flight in the slice. Each bank has its own bank unit,
+which holds the macro's wrapper and collar, the read register, the three-way
+compare and the read-modify-write merge. A bank scheduler gives each bank one
+access a cycle, with queries first, then the scrub or clear, then insertions.
+A bucket with an insertion in flight is locked until its write-back, and a
+later insertion to that bucket waits. The chain store takes one access a
+cycle for the whole slice, queries first.
+
+Flow control across the level boundary is by credits. The top holds
+INS_CREDITS = 16 insertion credits for each slice, spends one for each
+insertion sent, and gets one back for each insertion that retires. A
+retirement is reported with its outcome, so the top counts outcomes and
+knows when a slice has retired everything that it was sent. Queries need no
+credits, because the reorder buffer bounds the queries in flight to eight,
+and responses need none, because the reorder buffer has a place for every
+query in flight.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is a register on both sides of the boundary. Lane i of a
+two-lane bus occupies bits [i*N +: N].
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - clk
+     - in
+     - 1
+     - gated core clock from the slice's root clock gate
+   * - rst
+     - in
+     - 1
+     - synchronous reset, active high, registered in the slice
+   * - ins_valid
+     - in
+     - 2
+     - an insertion on lane i
+   * - ins_bucket
+     - in
+     - 22
+     - h[12:2] of each lane
+   * - ins_entry
+     - in
+     - 80
+     - the 40-bit entry of each lane
+   * - qry_valid
+     - in
+     - 1
+     - a query
+   * - qry_id
+     - in
+     - 3
+     - reorder buffer index, returned with the response
+   * - qry_bucket
+     - in
+     - 11
+     - h[12:2]
+   * - qry_tag
+     - in
+     - 15
+     - h[27:13]
+   * - qry_size
+     - in
+     - 1
+     - block size
+   * - qry_live
+     - in
+     - 4
+     - live slots when the query was accepted
+   * - rsp_valid
+     - out
+     - 1
+     - a response
+   * - rsp_id
+     - out
+     - 3
+     - the query's qry_id
+   * - rsp_count
+     - out
+     - 3
+     - hits, 0 to 6
+   * - rsp_data
+     - out
+     - 144
+     - six candidates of 24 bits, {slot, y, x}, candidate i in [24i+23:24i]
+   * - ctl_scrub
+     - in
+     - 1
+     - one-cycle request to scrub the slot in ctl_slot
+   * - ctl_slot
+     - in
+     - 2
+     - slot to scrub
+   * - ctl_busy
+     - out
+     - 1
+     - a clear or a scrub is in progress
+   * - ctl_retire
+     - out
+     - 2
+     - an insertion retired in retire place i
+   * - ctl_cause
+     - out
+     - 4
+     - outcome of each retirement: 0 written, 1 duplicate, 2 cap, 3 full
+   * - bist_valid
+     - in
+     - 1
+     - a BIST operation
+   * - bist_write
+     - in
+     - 1
+     - write, else read and compare
+   * - bist_addr
+     - in
+     - 8
+     - word address
+   * - bist_data
+     - in
+     - 1
+     - pattern value d of the operation
+   * - bist_background
+     - in
+     - 1
+     - 0 for solid, 1 for checkerboard
+   * - bist_clear
+     - in
+     - 1
+     - clears the fail bits
+   * - bist_fail
+     - out
+     - 10
+     - sticky fail bit of banks 0 to 7, chain store low and high
+   * - mbist_en
+     - in
+     - 1
+     - MBIST mode, selects the collars' BIST side
+   * - test_mode
+     - in
+     - 1
+     - scan test mode, selects the collars' output bypass
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable
+   * - scan_in
+     - in
+     - 8
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - chain outputs
+
+After rst the slice empties every bank word and node, which takes 256
+cycles, frees every node, and holds ctl_busy until it is done. The top sends
+no insertion or query while any slice is busy. An address to a macro whose
+address is used for only 255 nodes (chain store) still covers word 0 in the
+clear and in BIST.
+
+Query path and latency
+----------------------
+
+Latency is counted in cycles from the clock edge at which a query is
+transferred (qry_valid and qry_ready high) to the edge at which its response
+is transferred with cand_ready held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - query port register (west edge)
+   * - 1
+     - top boundary register (router, at the crossing)
+   * - 2
+     - slice input register
+   * - 3
+     - bank address register
+   * - 4
+     - macro read
+   * - 5
+     - way-hit register
+   * - 6
+     - slice output register, response packed from the way-hit register
+   * - 7
+     - top boundary register (merge, at the crossing)
+   * - 8
+     - candidate port register (west edge)
+   * - 9
+     - response transferred
+
+The latency is 9 cycles, one under the limit of 10. A bucket with a node adds
+three cycles (node address register, node read, node way-hit register). No
+further stage may be added on this path.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+The macro's read data, its wire, the collar's output mux and the three-way
+compare (tag, size, slot in the access's slot mask, not empty) reach the
+way-hit register in one cycle. The only exception on it is mode case
+analysis. The bank unit is placed in the channel beside its macro's pins,
+and the macro's clock pin is driven about 60 ps ahead of the bank unit's
+registers.
+
+.. list-table:: Read path at SS (estimate: the macro has a typical view only)
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period, less 30 setup uncertainty, plus 60 early macro clock
+     - 1,030
+   * - macro clock to data, 218 typical with 10% derate
+     - 240
+   * - pin wire and collar mux
+     - 60
+   * - three-way compare
+     - 200
+   * - register setup and clock variation
+     - 50
+   * - slack
+     - 480
+
+Clocks
+------
+
+``clk`` enters on the south edge at the vertical arm and runs up the spine to
+the crossing. There one root clock gate for each slice, one for the hash
+pipeline and one for the query path are enabled together. Every clock gate
+is the ASAP7 ICG cell behind the wrapper ``hme_clock_gate``.
+
+A root gate is open when CTRL.ENABLE is set, while the table is being cleared
+after a reset or after MBIST, in MBIST mode, and in scan test mode (through
+the gate's test enable). Because slice flip-flops have synchronous resets,
+the gates are forced open from reset assertion until the reset has reached
+every slice and the clear has finished, whatever CTRL.ENABLE holds.
+
+The port registers and their handshakes stay on the ungated clock. When
+ENABLE is cleared, the ports drop ready, the pipeline, the slices and the
+reorder buffer drain, and only then do the gates close and STATUS.IDLE rise.
+When ENABLE is set, the gates open before the readies rise.
+
+The AXI4-Lite clock ``axil_clk`` is made by a root gate whose enable toggles
+every cycle, so it runs at 500 MHz with 500 ps high, and its rising edges are
+``clk`` edges. Both clocks share one balanced tree. It is forwarded to the
+output s_axil_aclk as the generated clock ``axil_clk_out``, and the AXI4-Lite
+port budgets count from that pin. The toggle resets closed, so s_axil_aclk
+pauses while the core is in reset.
+
+Resets
+------
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through a two-stage synchronizer, which is not on any scan chain. Every other
+flip-flop takes a synchronous reset, because ASAP7 has no scan flip-flop with
+an asynchronous reset, and the reset is pipelined to the slices.
+
+``s_axil_aresetn`` resets only the AXI4-Lite interface state. The register
+file is in the core domain.
+
+- At power-up, s_axil_aresetn must stay asserted for two s_axil_aclk edges
+  after the core leaves reset, because s_axil_aclk only runs once it has.
+- A core reset alone keeps the AXI4-Lite interface's state. A transaction
+  that it had accepted and passed to the register file is completed with
+  SLVERR once s_axil_aclk resumes, without effect on the reset registers.
+- An AXI4-Lite reset alone drops the interface's transactions without a
+  response. A write that the register file took before the reset edge takes
+  effect.
+
+After a core reset, and after leaving MBIST mode, the slices clear the table
+and the slot state starts empty. The stream and query ports stay not ready
+until the clear is done. Leaving MBIST starts the same clear as a reset,
+because March C- leaves its last background in every macro, which would read
+as full entries and shared links.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - clk 1.0 ns, axil_clk 2.0 ns
+     - test_mode 0, scan_en 0, mbist_en 0
+   * - mbist
+     - clk 1.0 ns, axil_clk 2.0 ns
+     - mbist_en 1, test_mode 0, scan_en 0
+   * - shift
+     - clk 10 ns, every gate open
+     - test_mode 1, scan_en 1, mbist_en 0
+
+Scan is full scan with eight chains in each slice and four at the top. A
+slice's chains lie inside its hardened block and have their own top ports, so
+no chain crosses a level, and the south edge carries 36 scan inputs and 36
+scan outputs (top chains 0 to 3, slice k chains 4 + 8k to 11 + 8k). Balance
+is held within each level. The reset synchronizers are not on any chain.
+
+Every macro has a collar in its wrapper. mbist_en selects the BIST side of
+the collar's input muxes, and test_mode selects the collar's output bypass,
+which returns the functional write data in place of the macro's read data.
+The MBIST controller in the south arm runs March C- with two data
+backgrounds, solid and checkerboard, on all 44 macros at once over a BIST bus
+that is registered at each slice boundary. Each macro's fail bit is readable
+over AXI4-Lite (MBIST_FAIL0 and MBIST_FAIL1). Macro k is bank k of slice 0
+for k < 8, chain store low and high of slice 0 for k = 8 and 9, the same for
+slice s at 10s + k, and line buffers row 0, row 1, pair 0 and pair 1 at 40
+to 43.
+
+Floorplan
+---------
+
+A slice holds 12,640 um2 of macros and about 3,000 um2 of cells, so at 52%
+utilization it is about 175 um square. Its banks stand in mirrored pairs
+along its two outer edges, each pair's pins facing a shared channel that
+holds the two bank units. The chain store stands beside the insertion
+control, and the queues, scheduler and response logic lie toward the spine.
+Pins sit on the two spine-facing edges near the inner corner, data on the
+edge facing the horizontal arm, and clock, control, BIST and scan on the edge
+facing the vertical arm. The four copies are placed R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east), so every copy's pins
+face the spine.
+
+The spine is a cross. The horizontal arm, about 20 um high, holds the
+west-edge port registers, the query router and the response merge west of the
+crossing, and the insertion queues and boundary registers of the east slices
+east of it. The vertical arm, about 30 um wide, holds the hash pipeline and
+the four line buffers north of the crossing, and the register block, the
+AXI4-Lite interface, the MBIST controller, the reset synchronizers and the
+test access south of it. The crossing holds the root clock gates and the
+distributor. A gap between slices that carries only wires is at most 12 um
+wide.
+
+Slices route signals on M1 to M6 and have their supply pins on M6. The top
+routes signals on M1 to M7 and has its power mesh on M8 and M9, joined to the
+slices' M6 pins. The static IR-drop limit of 3% is shared out as 1% inside a
+slice and 2% at the top.

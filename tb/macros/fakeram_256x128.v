@@ -1,0 +1,34 @@
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [127:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [127:0] mem [0:255];
+  reg [127:0] stuck_mask;
+  reg [7:0] stuck_addr;
+
+  initial begin
+    stuck_mask = 128'd0;
+    stuck_addr = 8'd0;
+    if (hme_fault_plusarg::selected($sformatf("%m"))) begin
+      stuck_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 128)] = 1'b1;
+      stuck_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 256);
+    end
+  end
+
+  // the read returns the old word on a write cycle and is undefined without ce_in
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= (addr_in == stuck_addr) ? (mem[addr_in] | stuck_mask) : mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
