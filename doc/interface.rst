@@ -246,7 +246,7 @@ wstrb selects the bytes written.
      - WRITTEN_COUNT
      - RC
      - 0
-     - insertions written
+     - insertions written by rules 3 and 4
    * - 0x024
      - DUPLICATE_COUNT
      - RC
@@ -258,10 +258,10 @@ wstrb selects the bytes written.
      - 0
      - insertions dropped by rule 2
    * - 0x02C
-     - FULL_COUNT
+     - REPLACE_COUNT
      - RC
      - 0
-     - insertions dropped by rule 5
+     - insertions written by rule 5 in place of an older reference's entry
    * - 0x030
      - FLAT_COUNT
      - RC

@@ -176,21 +176,29 @@ slot c. It is decided on the bucket and its node, in this order:
    in the bank word first (entries 0, 1, 2), then in the node.
 4. Allocate: the bucket has no node and a node is free. The lowest free node
    is allocated, linked, and the entry is written to its entry 0.
-5. Replace: the entry whose slot is the oldest of those present is replaced,
-   if that slot is older than c (the first such entry in the same order as
-   rule 3). Otherwise the insertion is dropped as full.
+5. Replace: the entry of the oldest slot present is replaced (the first such
+   entry in the order of rule 3).
+
+Rules 1 and 2 look at entries that are not empty only, because an empty
+entry has the fields of slot 0. Rule 5 always writes, because c is the newest
+slot once its scrub is done and every entry present belongs to an older one.
 
 Without rule 2, a reference makes about 500 insertions per bucket (4.08
 million over 8,192 buckets) and rule 5 would let it evict every older
 reference within its first stripe, while it is itself not yet visible. With
 rule 2 each bucket holds at most one entry of each reference, and rule 5
-evicts only the oldest reference's entry.
+evicts only the oldest reference's entry. A bucket therefore holds at most
+four entries, and a response at most four candidates. Only 255 buckets of a
+slice can hold a fourth entry, so from the fourth reference on the oldest
+live reference keeps about one entry in eight (1,020 of 8,192).
 
 The insertions of one reference may reach a bucket in any order, so which of
 a reference's keys a bucket keeps is not fixed. Every insertion that leaves
-the hash pipeline has exactly one outcome: written, duplicate, cap or full.
-Insertions that the distributor's or the slice's filters drop count as
-duplicates.
+the hash pipeline has exactly one outcome: written (rules 3 and 4), replaced
+(rule 5), duplicate or cap. Insertions that the distributor's or the slice's
+filters drop count as duplicates. The split between duplicate and cap depends
+on the order too, but written plus replaced equals the number of buckets
+that the reference reached, and duplicate plus cap is the rest.
 
 Reference slots
 ---------------
@@ -202,8 +210,8 @@ top level runs a reference as follows.
    progress, it ends there. The stream is held not ready from this beat on.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
-3. The new reference takes a slot that has never held a reference since the
-   table was cleared, else the oldest slot. That slot is made not live, and
+3. The new reference takes the lowest slot that has never held a reference
+   since the table was cleared, else the oldest slot. That slot is made not live, and
    every slice scrubs it: its entries are emptied, and nodes left empty are
    unlinked and freed. STATUS.REF_DONE is cleared.
 4. When the scrub is done in every slice, the slot becomes the newest, the
@@ -361,7 +369,7 @@ two-lane bus occupies bits [i*N +: N].
    * - ctl_cause
      - out
      - 4
-     - outcome of each retirement: 0 written, 1 duplicate, 2 cap, 3 full
+     - outcome of each retirement: 0 written, 1 duplicate, 2 cap, 3 replaced
    * - bist_valid
      - in
      - 1
