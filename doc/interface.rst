@@ -303,8 +303,10 @@ given together once both channels are valid. When a read and a write are
 both waiting, the read is served first and returns the value before the
 write. A read returns the register as it stands when the register file
 takes the request, so a read that follows a write returns the written value.
-While s_axil_aresetn is low, every ready and valid output of the interface is
-low.
+From the first s_axil_aclk edge at which s_axil_aresetn is low until it is
+released, s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid and
+s_axil_rvalid are low. The interface ignores its inputs while the reset is
+sampled low.
 
 Where requests meet
 -------------------

@@ -1,0 +1,160 @@
+BUILD ?= build
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+FLOW_COMMON = flow/settings/kit.tcl flow/load.tcl
+FLOW_PYTHON = flow/flowdb.py
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run_stage log command
+define run_stage
+	@mkdir -p $(@D)/logs
+	@echo "$(notdir $(@D)): $(1)"
+	@$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+$(1)_DIR = $(BUILD)/$(1)
+$(1)_ENV = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) TMPDIR=/tmp SIGNOFF_MODE=flow
+$(1)_SETTINGS = $(FLOW_COMMON) flow/settings/$(1).tcl
+$(1)_OPENROAD = $$($(1)_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+$(1)_PYTHON = $$($(1)_ENV) PYTHONPATH=flow $(OPENROAD) -python -exit -threads $(FLOW_THREADS)
+
+$$($(1)_DIR)/stamps/synth: $(wildcard rtl/*.sv) flow/synth.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
+	$$(call run_stage,synth,$$($(1)_ENV) $(YOSYS) -c flow/synth.tcl)
+
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth.v flow/floorplan.tcl flow/floorplan_$(3).py $$($(1)_SETTINGS) $(FLOW_PYTHON) $(2) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	$$(call run_stage,1_synth,$$($(1)_OPENROAD) flow/floorplan.tcl)
+	$$(call run_stage,2_floorplan,$$($(1)_PYTHON) flow/floorplan_$(3).py)
+
+$$($(1)_DIR)/stamps/tapcell: $$($(1)_DIR)/2_floorplan.odb flow/tapcell.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/3_tapcell.odb: $$($(1)_DIR)/stamps/tapcell
+	$$(call run_stage,3_tapcell,$$($(1)_OPENROAD) flow/tapcell.tcl)
+
+$$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/3_tapcell.odb flow/pdn_$(3).tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/stamps/pdn
+	$$(call run_stage,4_pdn,$$($(1)_OPENROAD) flow/pdn_$(3).tcl)
+
+$$($(1)_DIR)/stamps/scan_swap: $$($(1)_DIR)/4_pdn.odb flow/scan.py $$($(1)_SETTINGS) $(FLOW_PYTHON) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/5_scan_swap.odb: $$($(1)_DIR)/stamps/scan_swap
+	$$(call run_stage,5_scan_swap,$$($(1)_PYTHON) flow/scan.py swap)
+
+$$($(1)_DIR)/stamps/gplace: $$($(1)_DIR)/5_scan_swap.odb flow/global_place.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/6_gplace.odb: $$($(1)_DIR)/stamps/gplace
+	$$(call run_stage,6_gplace,$$($(1)_OPENROAD) flow/global_place.tcl)
+
+$$($(1)_DIR)/stamps/scan_stitch: $$($(1)_DIR)/6_gplace.odb flow/scan.py $$($(1)_SETTINGS) $(FLOW_PYTHON) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/7_scan_stitch.odb: $$($(1)_DIR)/stamps/scan_stitch
+	$$(call run_stage,7_scan_stitch,$$($(1)_PYTHON) flow/scan.py stitch)
+
+$$($(1)_DIR)/stamps/repair: $$($(1)_DIR)/7_scan_stitch.odb flow/repair.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/8_repair.odb: $$($(1)_DIR)/stamps/repair
+	$$(call run_stage,8_repair,$$($(1)_OPENROAD) flow/repair.tcl)
+
+$$($(1)_DIR)/stamps/place: $$($(1)_DIR)/8_repair.odb flow/detail_place.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/9_place.odb: $$($(1)_DIR)/stamps/place
+	$$(call run_stage,9_place,$$($(1)_OPENROAD) flow/detail_place.tcl)
+
+$$($(1)_DIR)/stamps/reports: $$($(1)_DIR)/9_place.odb flow/report.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/reports/9_place_func.txt: $$($(1)_DIR)/stamps/reports
+	$$(call run_stage,report_func,$$($(1)_ENV) SIGNOFF_MODE=func STAGE=9_place $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_mbist,$$($(1)_ENV) SIGNOFF_MODE=mbist STAGE=9_place $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cells,$$($(1)_PYTHON) flow/cell_report.py 9_place)
+
+$$($(1)_DIR)/images/placement.png: $$($(1)_DIR)/9_place.odb flow/layout_image.py
+	$$(call run_stage,images,mkdir -p $$($(1)_DIR)/images && \
+	  $(KLAYOUT) -zz -rd layout=$$($(1)_DIR)/2_floorplan.def -rd image=$$($(1)_DIR)/images/floorplan.png -rd size=700 \
+	    -rd layers="OUTLINE M4.OBS M4.PIN M5.PIN" -rd lefs="$$(LAYOUT_LEFS_$(1))" -r flow/layout_image.py && \
+	  $(KLAYOUT) -zz -rd layout=$$($(1)_DIR)/9_place.def -rd image=$$($(1)_DIR)/images/placement.png -rd size=700 \
+	    -rd layers="OUTLINE M1.OBS M4.OBS M1.PIN M4.PIN M5.PIN" -rd lefs="$$(LAYOUT_LEFS_$(1))" -r flow/layout_image.py)
+endef
+
+LAYOUT_LEFS_hme_slice = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+
+# klayout finds LEF files from the folder of the DEF, so the slice view is named in full
+LAYOUT_LEFS_hme_top = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef $(abspath $(BUILD))/hme_slice/views/hme_slice.lef
+
+$(eval $(call level_rules,hme_slice,,slice))
+
+# views of the placed slice for the top, each corner in its own session,
+# since a session with several corners gives every view the slow corner's
+# clock-to-output
+SLICE_VIEWS = $(hme_slice_DIR)/views/hme_slice.lef $(foreach corner,SS TT FF,$(hme_slice_DIR)/views/hme_slice_$(corner).lib)
+SLICE_VIEW_SESSION = $(hme_slice_ENV) SIGNOFF_MODE=view
+CTS_REPORT_SESSION = $(hme_slice_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1
+
+$(eval $(call level_rules,hme_top,$(SLICE_VIEWS),top))
+
+$(hme_slice_DIR)/stamps/views: $(hme_slice_DIR)/9_place.odb flow/slice_views.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(SLICE_VIEWS) &: $(hme_slice_DIR)/stamps/views
+	$(call run_stage,views_SS,$(SLICE_VIEW_SESSION) CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+	$(call run_stage,views_TT,$(SLICE_VIEW_SESSION) CORNERS=TT $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+	$(call run_stage,views_FF,$(SLICE_VIEW_SESSION) CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+
+# slice clock tree, repaired at the slow and fast corners together
+$(hme_slice_DIR)/stamps/cts: $(hme_slice_DIR)/9_place.odb flow/cts.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/10_cts.odb: $(hme_slice_DIR)/stamps/cts
+	$(call run_stage,10_cts,$(hme_slice_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl)
+
+$(hme_slice_DIR)/stamps/cts_reports: $(hme_slice_DIR)/10_cts.odb flow/report.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/reports/10_cts_func_SS.txt: $(hme_slice_DIR)/stamps/cts_reports
+	$(call run_stage,report_cts_func_SS,$(CTS_REPORT_SESSION) SIGNOFF_MODE=func CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$(call run_stage,report_cts_mbist_SS,$(CTS_REPORT_SESSION) SIGNOFF_MODE=mbist CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$(call run_stage,report_cts_func_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=func CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$(call run_stage,report_cts_mbist_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=mbist CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-images top-synth top-floorplan top-place top-images flow-check
+slice-synth: $(hme_slice_DIR)/synth.v
+slice-floorplan: $(hme_slice_DIR)/4_pdn.odb
+slice-place: $(hme_slice_DIR)/reports/9_place_func.txt
+slice-views: $(SLICE_VIEWS)
+slice-cts: $(hme_slice_DIR)/reports/10_cts_func_SS.txt
+slice-images: $(hme_slice_DIR)/images/placement.png
+top-synth: $(hme_top_DIR)/synth.v
+top-floorplan: $(hme_top_DIR)/4_pdn.odb
+top-place: $(hme_top_DIR)/reports/9_place_func.txt
+top-images: $(hme_top_DIR)/images/placement.png
+
+# The check runs on the placed slice, then on a copy with one bank turned
+# R90, which it must reject.
+flow-check: $(hme_slice_DIR)/9_place.odb
+	$(hme_slice_PYTHON) flow/check_floorplan.py $(hme_slice_DIR)/9_place.odb
+	@mkdir -p $(hme_slice_DIR)/checks
+	sed -E '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N ;/s//\1 W ;/' $(hme_slice_DIR)/9_place.def \
+	  > $(hme_slice_DIR)/checks/turned_macro.def
+	@if $(hme_slice_PYTHON) flow/check_floorplan.py $(hme_slice_DIR)/checks/turned_macro.def \
+	    > $(hme_slice_DIR)/checks/turned_macro.log 2>&1; then \
+	  echo "check_floorplan passed a bank turned R90"; exit 1; \
+	fi
+	grep -q "FAIL  macro orientation" $(hme_slice_DIR)/checks/turned_macro.log
+	@echo "check_floorplan rejects a bank turned R90"

@@ -1,0 +1,125 @@
+import math
+import os
+import sys
+
+import odb
+
+from flowdb import open_design, setting, setting_list
+
+step = sys.argv[1]
+stages = {"swap": ("4_pdn.odb", "5_scan_swap.odb"), "stitch": ("6_gplace.odb", "7_scan_stitch.odb")}
+design = open_design(stages[step][0])
+block = design.getBlock()
+db = design.getDb()
+
+twins = setting_list(design, "scan_twins")
+twin_of = dict(zip(twins[0::2], twins[1::2]))
+scan_cells = set(twins[1::2])
+exclude = [pattern for pattern in setting_list(design, "scan_exclude") if pattern]
+chains = int(setting(design, "scan_chains"))
+
+
+def stem_and_vt(master):
+    stem, _, vt = master.getName().partition("_ASAP7_75t_")
+    return stem, vt
+
+
+def excluded(inst):
+    return any(pattern in inst.getName() for pattern in exclude)
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        raise SystemExit(f"no port {name}")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        bterm.connect(net)
+    return net
+
+
+def swap_flops():
+    scan_enable = port_net("scan_en")
+    swapped = 0
+    for inst in list(block.getInsts()):
+        stem, vt = stem_and_vt(inst.getMaster())
+        if stem not in twin_of or excluded(inst):
+            continue
+        twin = db.findMaster(f"{twin_of[stem]}_ASAP7_75t_{vt}")
+        pins = {name: inst.findITerm(name).getNet() for name in ("CLK", "D", "QN")}
+        name = inst.getName()
+        location = inst.getLocation()
+        odb.dbInst_destroy(inst)
+        flop = odb.dbInst_create(block, twin, name)
+        flop.setLocation(*location)
+        for pin, net in pins.items():
+            if net is not None:
+                flop.findITerm(pin).connect(net)
+        flop.findITerm("SE").connect(scan_enable)
+        swapped += 1
+    plain = [i.getName() for i in block.getInsts()
+             if i.getMaster().isSequential() and not i.getMaster().isBlock() and stem_and_vt(i.getMaster())[0] not in scan_cells and not excluded(i)]
+    print(f"scan: {swapped} flops swapped, {len(plain)} left without scan")
+    if plain:
+        raise SystemExit("flops without a scan twin: " + " ".join(plain[:20]))
+
+
+def drop_unloaded(net):
+    loads = [it for it in net.getITerms() if it.isInputSignal()]
+    if loads or net.getBTerms():
+        return
+    for driver in list(net.getITerms()):
+        inst = driver.getInst()
+        driver.disconnect()
+        if inst.getMaster().getName().startswith("TIE"):
+            odb.dbInst_destroy(inst)
+    odb.dbNet_destroy(net)
+
+
+def stitch_chains():
+    # chains fan out from the pin corner: flops are cut into equal wedges by
+    # angle around the corner, and each chain runs out along one half of its
+    # wedge and back along the other, so both ends sit near the scan pins
+    corner_pin = block.findBTerm("scan_in[0]")
+    _, cx, cy = corner_pin.getFirstPinLocation()
+    flops = [i for i in block.getInsts()
+             if stem_and_vt(i.getMaster())[0] in scan_cells and not excluded(i)]
+
+    def polar(inst):
+        box = inst.getBBox()
+        dx = (box.xMin() + box.xMax()) / 2 - cx
+        dy = (box.yMin() + box.yMax()) / 2 - cy
+        return math.atan2(dy, dx), math.hypot(dx, dy)
+
+    flops.sort(key=lambda i: (polar(i)[0], i.getName()))
+    lengths = [len(flops) // chains + (1 if k < len(flops) % chains else 0) for k in range(chains)]
+    start = 0
+    for chain, length in enumerate(lengths):
+        wedge = flops[start:start + length]
+        start += length
+        half = len(wedge) // 2
+        outward = sorted(wedge[:half], key=lambda i: polar(i)[1])
+        inward = sorted(wedge[half:], key=lambda i: -polar(i)[1])
+        previous = port_net(f"scan_in[{chain}]")
+        for flop in outward + inward:
+            flop.findITerm("SI").connect(previous)
+            output = flop.findITerm("QN")
+            if output.getNet() is None:
+                net = odb.dbNet_create(block, f"scan_chain{chain}_{flop.getName()}")
+                output.connect(net)
+            previous = output.getNet()
+        scan_out = block.findBTerm(f"scan_out[{chain}]")
+        tied = scan_out.getNet()
+        scan_out.disconnect()
+        if tied is not None:
+            drop_unloaded(tied)
+        scan_out.connect(previous)
+    print(f"scan: {len(flops)} flops in {chains} chains of {min(lengths)} to {max(lengths)}")
+
+
+if step == "swap":
+    swap_flops()
+else:
+    stitch_chains()
+design.writeDb(os.path.join(os.environ["OUT_DIR"], stages[step][1]))

@@ -1,0 +1,50 @@
+set design hme_top
+set threads 8
+
+# synthesis
+set synth_top_files [list rtl/hme_pkg.sv]
+set synth_exclude_files {}
+set synth_blackboxes {hme_slice}
+set synth_clock_ps 1000
+
+# hardened views
+set block_lefs [list $::env(OUT_DIR)/../hme_slice/views/hme_slice.lef]
+# one Liberty view a corner, CORNER in place of %s
+set block_libs [list $::env(OUT_DIR)/../hme_slice/views/hme_slice_%s.lib]
+
+# floorplan
+set utilization 0.52
+set core_margin 2.16
+set slice_master hme_slice
+set slice_orients {R0 MY MX R180}
+set slice_channel 12.0
+set horizontal_arm 20.0
+set vertical_arm 30.0
+set regfile_master fakeregfile_128x64
+set macro_halo 1.5
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set data_pin_pitch 0.192
+set control_pin_pitch 0.192
+set pin_corner_offset 6.0
+set data_pin_prefixes {s_pix_ qry_ cand_}
+set control_pin_prefixes {clk rst_n s_axil_ test_mode scan_ mbist_en}
+set data_pin_edge west
+set control_pin_edge south
+
+# power grid
+set supply_pin_layer M9
+set strap_pitch 5.4
+set mesh_pitch 20.0
+set slice_bar_pitch 10.8
+
+# scan
+set scan_chains 4
+set scan_balance 0.10
+set scan_exclude {u_reset_sync}
+
+# placement
+set place_density 0.55
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
