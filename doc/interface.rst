@@ -175,13 +175,12 @@ s_pix_tready is low:
   after MBIST has finished,
 - while CTRL.ENABLE is clear,
 - from a beat with s_pix_tuser until the previous reference has retired and
-  the new slot has been scrubbed (about 600 cycles), and that beat is then
-  transferred again as the reference's first beat,
+  the new slot has been scrubbed (about 600 cycles),
 - while the hash pipeline or the distributor is full.
 
-The beat that carries s_pix_tuser is held: s_pix_tready falls in the cycle
-after it is seen with s_pix_tvalid, and it is not transferred until the
-scrub is done. The master must keep it on the port.
+The beat that carries s_pix_tuser is transferred like any other. The engine
+holds it in its input buffer, with s_pix_tready low, until the scrub is done,
+and then takes it as the first beat of the reference.
 
 Queries and candidates
 ----------------------

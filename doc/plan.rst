@@ -207,15 +207,16 @@ The four slots have an age order and a live bit each. The slot control in the
 top level runs a reference as follows.
 
 1. A beat with s_pix_tuser set starts a reference. If a reference is still in
-   progress, it ends there. The stream is held not ready from this beat on.
+   progress, it ends there. The engine holds the beat and the stream is not
+   ready until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
 3. The new reference takes the lowest slot that has never held a reference
    since the table was cleared, else the oldest slot. That slot is made not live, and
    every slice scrubs it: its entries are emptied, and nodes left empty are
    unlinked and freed. STATUS.REF_DONE is cleared.
-4. When the scrub is done in every slice, the slot becomes the newest, the
-   stream is ready again, and the starting beat is taken as the first beat
+4. When the scrub is done in every slice, the slot becomes the newest, and
+   the starting beat, which the engine has held, is taken as the first beat
    of the reference.
 5. After H rows of S stripes the reference is complete, and step 2 follows
    without waiting for another start. Beats between the end of a reference
@@ -421,7 +422,8 @@ two-lane bus occupies bits [i*N +: N].
 
 After rst the slice empties every bank word and node, which takes 256
 cycles, frees every node, and holds ctl_busy until it is done. The top sends
-no insertion or query while any slice is busy. An address to a macro whose
+no insertion or query during that clear, and no insertion during a scrub.
+Queries may meet a scrub, and see a bucket before or after it is scrubbed. An address to a macro whose
 address is used for only 255 nodes (chain store) still covers word 0 in the
 clear and in BIST.
 

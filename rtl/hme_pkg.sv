@@ -33,7 +33,7 @@ package hme_pkg;
   localparam logic [1:0] CAUSE_WRITTEN = 2'd0;
   localparam logic [1:0] CAUSE_DUPLICATE = 2'd1;
   localparam logic [1:0] CAUSE_CAP = 2'd2;
-  localparam logic [1:0] CAUSE_FULL = 2'd3;
+  localparam logic [1:0] CAUSE_REPLACED = 2'd3;
 
   // macros
   localparam int MACROS = 44;

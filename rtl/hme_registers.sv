@@ -25,7 +25,7 @@ module hme_registers (
   input  logic [3:0]  written_inc,
   input  logic [3:0]  duplicate_inc,
   input  logic [3:0]  cap_inc,
-  input  logic [3:0]  full_inc,
+  input  logic [3:0]  replace_inc,
   input  logic [2:0]  flat_inc,
   input  logic        mbist_en,
   output logic        mbist_start,
@@ -43,7 +43,7 @@ module hme_registers (
   localparam logic [9:0] ADDR_WRITTEN_COUNT = 10'h008;
   localparam logic [9:0] ADDR_DUPLICATE_COUNT = 10'h009;
   localparam logic [9:0] ADDR_CAP_COUNT = 10'h00A;
-  localparam logic [9:0] ADDR_FULL_COUNT = 10'h00B;
+  localparam logic [9:0] ADDR_REPLACE_COUNT = 10'h00B;
   localparam logic [9:0] ADDR_FLAT_COUNT = 10'h00C;
   localparam logic [9:0] ADDR_MBIST_CTRL = 10'h010;
   localparam logic [9:0] ADDR_MBIST_STATUS = 10'h011;
@@ -113,7 +113,7 @@ module hme_registers (
       ADDR_WRITTEN_COUNT: read_value = counter[0];
       ADDR_DUPLICATE_COUNT: read_value = counter[1];
       ADDR_CAP_COUNT: read_value = counter[2];
-      ADDR_FULL_COUNT: read_value = counter[3];
+      ADDR_REPLACE_COUNT: read_value = counter[3];
       ADDR_FLAT_COUNT: read_value = counter[4];
       ADDR_MBIST_CTRL: read_value = 32'd0;
       ADDR_MBIST_STATUS: read_value = {29'd0, |mbist_fail, mbist_done, mbist_busy};
@@ -175,13 +175,13 @@ module hme_registers (
     if (rst)
       increment <= '0;
     else
-      increment <= {1'b0, flat_inc, full_inc, cap_inc, duplicate_inc, written_inc};
+      increment <= {1'b0, flat_inc, replace_inc, cap_inc, duplicate_inc, written_inc};
   end
 
   assign counter_clear[0] = write_enable && request_address == ADDR_WRITTEN_COUNT;
   assign counter_clear[1] = write_enable && request_address == ADDR_DUPLICATE_COUNT;
   assign counter_clear[2] = write_enable && request_address == ADDR_CAP_COUNT;
-  assign counter_clear[3] = write_enable && request_address == ADDR_FULL_COUNT;
+  assign counter_clear[3] = write_enable && request_address == ADDR_REPLACE_COUNT;
   assign counter_clear[4] = write_enable && request_address == ADDR_FLAT_COUNT;
 
   // A byte above the lowest takes the carry only when the bytes between are all

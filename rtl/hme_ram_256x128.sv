@@ -1,0 +1,40 @@
+module hme_ram_256x128 (
+  input  logic         clk,
+  input  logic         mbist_en,
+  input  logic         test_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wdata,
+  output logic [127:0] rdata
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+  logic [127:0] macro_rdata;
+
+  // collar input muxes
+  assign macro_ce = mbist_en ? bist_ce : ce;
+  assign macro_we = mbist_en ? bist_we : we;
+  assign macro_addr = mbist_en ? bist_addr : addr;
+  assign macro_wdata = mbist_en ? bist_wdata : wdata;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // output bypass for scan test
+  assign rdata = test_mode ? wdata : macro_rdata;
+
+endmodule
