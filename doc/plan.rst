@@ -278,6 +278,57 @@ credits, because the reorder buffer bounds the queries in flight to eight,
 and responses need none, because the reorder buffer has a place for every
 query in flight.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The bucket update protocol is model-checked in Murphi (``make model``, models
+in model/murphi). The models settled the following rules, which the RTL
+keeps.
+
+- The distributor clears its history of recent insertions at every reference
+  start. A stale entry would otherwise drop the first insertion of a key
+  into a slot that has since been scrubbed.
+- A bank unit writes back the whole word or node as it was read, so the
+  bucket lock covers the word and its node from the bank read to the
+  write-back, and an insertion retires only after its write.
+- An insertion reads the node whenever the bucket links one, because rules 1
+  and 2 cover the word and the node together.
+- A node is allocated at write-back, in the cycle in which the chain store
+  is granted. The node and the link are written in that same cycle. If no
+  node is free by then, rule 5 applies.
+- The in-flight filter compares a new insertion with every insertion in the
+  queue and the pipeline, and lane 1 with lane 0 of the same cycle. A
+  filtered insertion retires at once as a duplicate. More than two
+  insertions can retire in one cycle, so retirements are counted and
+  reported up to two a cycle.
+- The scrub works bucket by bucket: it reads the word, reads the node if one
+  is linked, and writes both once. The unlink and the free happen in that
+  write. Queries may fall between.
+- The slice output keeps up to three responses, oldest first, because a
+  query with a node and a later query without one can finish in the same
+  cycle.
+- The top takes a scrub as done only after it has seen ctl_busy rise and
+  fall, because ctl_busy comes back through the boundary registers.
+- Every top-to-slice port has the same register depth, so a query sent
+  before ctl_scrub reaches the slice no later than the scrub request.
+- No insertion of a new reference reaches a slice until every query
+  accepted before its scrub has left the slice. The scrub takes at least 256
+  cycles and a slice answers a query within 16, which keeps this rule. A
+  query could otherwise read a node that the scrub freed and an insertion
+  then reallocated.
+
+The message model runs 2 slices, one bucket each, 2 keys, 3 slots, 2 credits
+per slice and 2 queries in flight (1.8 million states). The pipeline model
+runs 2 buckets in 2 banks, one node, 2 keys, the 4 slots and 2 queries (8.6
+million states). Neither model has two keys in one bucket, so rule 2 never
+decides there, and neither covers bank conflicts between buckets, the clear
+after reset or MBIST, CTRL.ENABLE, the hash pipeline or candidate
+backpressure. Four slots in the message model and three keys in the
+pipeline model ran past the five-minute bound. Each counterexample that the
+models gave on the way is a bench test: a stale filter history after three
+references that send a slice nothing, two responses that finish in one
+cycle, and a scrub that overtakes a write-back (DR7).
+
 Slice ports
 ~~~~~~~~~~~
 

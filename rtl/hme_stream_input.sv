@@ -30,15 +30,20 @@ module hme_stream_input (
   logic             transfer;
   logic             write;
   logic             read;
+  logic             start_held_q;
+  logic             start_held_next;
+  logic [31:0]      start_data_q;
+  logic             start_last_q;
 
-  // A beat with s_pix_tuser outside the grant only starts the reference and
-  // is not kept. The master holds it on the port, and it is taken as the
-  // first beat once the new slot has been scrubbed.
+  // The beat with s_pix_tuser is kept aside, with the stream not ready, until
+  // the new slot has been scrubbed. It then enters the buffer as the first
+  // beat of the reference.
   assign transfer = s_pix_tvalid & ready_q;
-  assign first_beat = transfer & grant;
-  assign start_seen = transfer & s_pix_tuser & ~grant;
+  assign start_seen = transfer & s_pix_tuser;
+  assign first_beat = grant & start_held_q & (count_q != 2'd2);
   assign write = first_beat | (transfer & reference_open & ~s_pix_tuser);
   assign read = beat_valid & beat_ready;
+  assign start_held_next = (start_held_q & ~first_beat) | start_seen;
 
   assign beat_valid = count_q != 2'd0;
   assign beat_data = data_q[read_index_q];
@@ -53,11 +58,26 @@ module hme_stream_input (
       count_next = 2'd0;
   end
 
+  // start beat
+  always_ff @(posedge clk) begin
+    if (start_seen) begin
+      start_data_q <= s_pix_tdata;
+      start_last_q <= s_pix_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_held_q <= 1'b0;
+    else
+      start_held_q <= start_held_next;
+  end
+
   // two-entry port buffer
   always_ff @(posedge clk) begin
     if (write) begin
-      data_q[write_index_q] <= s_pix_tdata;
-      last_q[write_index_q] <= s_pix_tlast;
+      data_q[write_index_q] <= first_beat ? start_data_q : s_pix_tdata;
+      last_q[write_index_q] <= first_beat ? start_last_q : s_pix_tlast;
     end
   end
 
@@ -85,7 +105,7 @@ module hme_stream_input (
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= ports_enable & stream_open & ~start_seen & (count_next <= 2'd1);
+      ready_q <= ports_enable & stream_open & ~start_held_next & (count_next <= 2'd1);
   end
 
   // Reset reaches the ready output without waiting for a clock edge.
