@@ -289,9 +289,10 @@ wstrb selects the bytes written.
 
 The counters are 32 bits and wrap. RC means that a write of any value clears
 the counter. FRAME takes effect at the next reference start, and a value
-outside 16 to 2048 is stored as the nearer bound. STATUS.IDLE is set when
-ENABLE is clear and the engine has drained, and its reset value applies once
-the table clear has finished. MBIST_FAIL0, MBIST_FAIL1 and MBIST_STATUS keep
+outside 16 to 2048 is stored as the nearer bound. STATUS.IDLE is set one cycle after the
+root clock gates close, which they do once ENABLE is clear and the engine has
+drained. After a reset or MBIST it therefore rises one cycle after
+STATUS.CLEARING falls, and a read in between shows both bits clear. MBIST_FAIL0, MBIST_FAIL1 and MBIST_STATUS keep
 their values after MBIST mode is left, until the next core reset or START.
 
 AXI4-Lite

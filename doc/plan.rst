@@ -207,7 +207,8 @@ The four slots have an age order and a live bit each. The slot control in the
 top level runs a reference as follows.
 
 1. A beat with s_pix_tuser set starts a reference. If a reference is still in
-   progress, it ends there. The engine holds the beat and the stream is not
+   progress, it ends there, and only positions whose blocks lie in stripe
+   rows that were complete before the start are inserted. The engine holds the beat and the stream is not
    ready until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.

@@ -45,6 +45,7 @@ module hme_axil (
   logic [31:0] read_data;
   logic write_taken;
   logic response_taken;
+  logic in_reset;
 
   assign write_taken = s_axil_awvalid && s_axil_wvalid;
   assign response_taken = request_write ? s_axil_bready : s_axil_rready;
@@ -61,10 +62,10 @@ module hme_axil (
     end else begin
       case (state)
         IDLE: begin
-          if (s_axil_arvalid) begin
+          if (s_axil_arvalid && !in_reset) begin
             state <= WAIT;
             request_tag <= ~acknowledge_tag;
-          end else if (write_taken) begin
+          end else if (write_taken && !in_reset) begin
             state <= WRITE_ACCEPT;
           end
         end
@@ -89,7 +90,7 @@ module hme_axil (
 
   // request to the register file
   always_ff @(posedge axil_clk) begin
-    if (state == IDLE && s_axil_arvalid) begin
+    if (state == IDLE && s_axil_arvalid && !in_reset) begin
       request_write <= 1'b0;
       request_address <= s_axil_araddr[11:2];
     end else if (state == WRITE_ACCEPT && write_taken) begin
@@ -121,8 +122,14 @@ module hme_axil (
 
   assign request_valid = state == WAIT;
 
+  // The first edge that samples the reset leaves the state idle, so ready
+  // also waits for a registered copy of the reset to clear.
+  always_ff @(posedge axil_clk) begin
+    in_reset <= !s_axil_aresetn;
+  end
+
   // outputs
-  assign s_axil_arready = state == IDLE;
+  assign s_axil_arready = state == IDLE && !in_reset;
   assign s_axil_awready = state == WRITE_ACCEPT;
   assign s_axil_wready = state == WRITE_ACCEPT;
   assign s_axil_bvalid = state == RESPOND && request_write;

@@ -38,11 +38,11 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
