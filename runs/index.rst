@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run that decided something has a record beside this file. Slack is at
+the SS corner in func mode, with placement parasitics and ideal clocks unless
+the record says otherwise, and the SRAM figures rest on their typical-only
+views with a 10% derate, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - hme_slice
+     - detailed placement
+     - -482
+     - -630
+     - +16
+     - not routed
+     - not routed
+     - 194.0 x 194.4 um, 48,093 cells after synthesis
+     - r01_slice_first_place.rst
+   * - r02
+     - both
+     - synthesis at P = 2 and 3
+     -
+     -
+     -
+     -
+     -
+     - 185,534 cells (P = 2), 189,408 (P = 3)
+     - r02_first_synthesis.rst
+   * - r03
+     - hme_slice
+     - detailed placement
+     - -25.3
+     - -0.70
+     - +20.9
+     - not routed
+     - not routed
+     - 182.7 x 183.6 um, 36,205 cells after synthesis, 56.1% utilization
+     - r03_slice_place.rst
