@@ -660,3 +660,70 @@ Slices route signals on M1 to M6 and have their supply pins on M6. The top
 routes signals on M1 to M7 and has its power mesh on M8 and M9, joined to the
 slices' M6 pins. The static IR-drop limit of 3% is shared out as 1% inside a
 slice and 2% at the top.
+
+Sizes and margins
+-----------------
+
+Insertion time
+~~~~~~~~~~~~~~
+
+At P = 2 the 16x16 stage takes a stripe row in 64 / P = 32 cycles, so a
+1920x1080 reference takes 30 x 1080 x 32 = 1,036,800 cycles for its
+4,081,474 insertions, 3.94 a cycle. That is 13.6% under the limit of 1.2
+million cycles, and the margin holds the distributor's stalls, the scrub
+(about 600 cycles a reference) and query traffic. A slice receives 0.98
+insertions a cycle on average and retires up to two. At P = 1 a reference
+would take 2,073,600 cycles, which misses the limit, and at P = 3 it takes
+30 x 1080 x 22 = 712,800. The first synthesis chose P = 2, whose cell count
+is nearer the estimate (run r02).
+
+Each slice holds INS_CREDITS = 16 insertion credits. The credit loop (top
+distributor, boundary registers, slice queue, bank read, write-back,
+retirement and back) is about 12 cycles, so 16 credits sustain about 1.3
+insertions a cycle per slice, above the average load of 0.98.
+
+Query latency
+~~~~~~~~~~~~~
+
+The path is the 9 edges of the latency table: two top registers at the
+west edge, two boundary registers at the crossing, and five edges inside the
+slice, of which the bank read needs three (address, macro, way-hit). The
+limit is 10. The crossing lies about 175 to 205 um from the west-edge port
+registers, so a top boundary register is needed in each direction, and the
+slice output register packs the response straight from the way-hit
+register.
+
+Line buffers
+~~~~~~~~~~~~
+
+The row buffer holds 7 rows of 72 row hashes, 504 of the 512 places in two
+128-word macros with two hashes a word. The pair buffer holds 8 rows of 64
+pair hashes, all 512 places. The running seven-row state takes 72 x 32 =
+2,304 flip-flops, which an eighth stored row would have needed in memory
+(576 hashes, over the 512 places).
+
+Table
+~~~~~
+
+A slice holds 2,048 buckets of three entries in eight 256-word banks, and
+255 overflow nodes of three entries in the chain store, 6,909 entries in all
+and 27,636 for the engine. Rule 2 keeps at most one entry of each reference
+in a bucket, so a bucket holds at most four entries and only 255 buckets of
+a slice can hold a fourth.
+
+MBIST
+~~~~~
+
+March C- has 10 operations per word (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0).
+Over 256 addresses and two backgrounds that is 5,120 cycles, and the
+controller adds the bus and comparator latency, about 5,150 cycles against
+the limit of 20,000.
+
+Area
+~~~~
+
+A slice holds 8 x 1,404.5 + 2 x 702.2 = 12,640 um2 of macros. With about
+6,000 um2 of standard cells after placement, a square outline at 52%
+starting utilization is about 183 um on a side. The top is set by the four
+slices and the spine arms, 20 um and 30 um wide, and holds about 7,800 um2
+of its own cells in the arms.

@@ -37,6 +37,7 @@ lines = [
     f"cells {cells} (flops {counts['flop']}, logic {counts['logic']}), taps {counts['tap']}, macros {counts['macro']}",
     f"cell area {area['flop'] + area['logic']:.0f} um2, tap area {area['tap']:.0f} um2, macro area {area['macro']:.0f} um2",
     f"utilization {100 * sum(area.values()) / core_area:.1f} %",
+    f"utilization outside macros {100 * (area['flop'] + area['logic'] + area['tap']) / (core_area - area['macro']):.1f} %",
     "vt " + ", ".join(f"{vt} {count} ({100 * count / cells:.1f} %)" for vt, count in sorted(vts.items())),
 ]
 report = os.path.join(os.environ["OUT_DIR"], "reports", f"{stage}_cells.txt")

@@ -28,6 +28,43 @@ def excluded(inst):
     return any(pattern in inst.getName() for pattern in exclude)
 
 
+def is_clock_gate(master):
+    return master.findMTerm("GCLK") is not None
+
+
+def synchronizer_flops():
+    """The excluded flops and the later stages that they feed.
+
+    Synthesis names a flop after one of the nets that it drives, so the
+    last stage of the reset synchronizer can carry a name from elsewhere.
+    Stages are followed through inverters and buffers.
+    """
+    held = {i for i in block.getInsts() if i.getMaster().isSequential() and excluded(i)}
+    while True:
+        later = set()
+        nets = [it.getNet() for flop in held for it in flop.getITerms() if it.isOutputSignal() and it.getNet()]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for load in net.getITerms():
+                if not load.isInputSignal():
+                    continue
+                inst = load.getInst()
+                master = inst.getMaster()
+                if master.isSequential():
+                    scan = stem_and_vt(master)[0] in scan_cells
+                    if load.getMTerm().getName() == "D" and not scan and inst not in held:
+                        later.add(inst)
+                elif len([it for it in inst.getITerms() if it.isInputSignal()]) == 1:
+                    nets.extend(it.getNet() for it in inst.getITerms() if it.isOutputSignal() and it.getNet())
+        if not later:
+            return held
+        held |= later
+
+
 def port_net(name):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -58,8 +95,10 @@ def swap_flops():
                 flop.findITerm(pin).connect(net)
         flop.findITerm("SE").connect(scan_enable)
         swapped += 1
+    held = synchronizer_flops()
     plain = [i.getName() for i in block.getInsts()
-             if i.getMaster().isSequential() and not i.getMaster().isBlock() and stem_and_vt(i.getMaster())[0] not in scan_cells and not excluded(i)]
+             if i.getMaster().isSequential() and not i.getMaster().isBlock() and not is_clock_gate(i.getMaster())
+             and stem_and_vt(i.getMaster())[0] not in scan_cells and i not in held]
     print(f"scan: {swapped} flops swapped, {len(plain)} left without scan")
     if plain:
         raise SystemExit("flops without a scan twin: " + " ".join(plain[:20]))

@@ -48,6 +48,8 @@ set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set sram_clock_lead 60
-set repair_corners {SS FF}
+set sram_lead_tolerance 15
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_buffer_delay 20
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
