@@ -287,7 +287,8 @@ wstrb selects the bytes written.
      - 0
      - fail bits of macros 32 to 43 in bits 11:0
 
-The counters are 32 bits and wrap. RC means that a write of any value clears
+The counters are 32 bits and wrap. They count an event up to two cycles
+after it, and STATUS.IDLE waits for the counts. RC means that a write of any value clears
 the counter. FRAME takes effect at the next reference start, and a value
 outside 16 to 2048 is stored as the nearer bound. STATUS.IDLE is set one cycle after the
 root clock gates close, which they do once ENABLE is clear and the engine has

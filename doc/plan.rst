@@ -574,7 +574,10 @@ Resets
 ------
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released
-through a two-stage synchronizer, which is not on any scan chain. Every other
+through a two-stage synchronizer, which is not on any scan chain. A third
+stage gives a copy of the reset, released one cycle later, that only the
+port ready and valid outputs use, so that those outputs stay off the wide
+reset net. Every other
 flip-flop takes a synchronous reset, because ASAP7 has no scan flip-flop with
 an asynchronous reset, and the reset is pipelined to the slices.
 

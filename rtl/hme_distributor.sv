@@ -3,12 +3,13 @@ module hme_distributor #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
-  input  logic [2*POSITIONS_PER_CYCLE-1:0]       ins_valid,
   input  logic [2*POSITIONS_PER_CYCLE-1:0][31:0] ins_key,
   input  logic [2*POSITIONS_PER_CYCLE-1:0]       ins_size,
   input  logic [2*POSITIONS_PER_CYCLE-1:0][10:0] ins_x,
   input  logic [2*POSITIONS_PER_CYCLE-1:0][10:0] ins_y,
   output logic                                  ins_ready,
+  input  logic [2*POSITIONS_PER_CYCLE-1:0][3:0]  ins_target,
+  input  logic [2*POSITIONS_PER_CYCLE-1:0][25:0] ins_code,
   input  logic [2*POSITIONS_PER_CYCLE-1:0]       flat,
   input  logic [1:0]                            current_slot,
   input  logic                                  ref_start,
@@ -28,7 +29,6 @@ module hme_distributor #(
   import hme_pkg::*;
 
   localparam int LANES = 2 * POSITIONS_PER_CYCLE;
-  localparam int SOURCES = 2 * LANES;
   localparam int CREDIT_BITS = $clog2(INS_CREDITS + 1);
   localparam int HISTORY = 4;
 
@@ -47,16 +47,15 @@ module hme_distributor #(
   // bits 27:2 and the size, which is what rule 1 compares inside the slice.
   typedef logic [BUCKET_BITS+TAG_BITS:0] code_t;
 
-  held_t [LANES-1:0]   lane_entry;
-  code_t [LANES-1:0]   lane_code;
-  logic [LANES-1:0]    repeated;
-  logic [LANES-1:0][1:0] lane_slice;
-  logic                ready_q;
-  logic [3:0]          room;
+  held_t [LANES-1:0]        lane_entry;
+  code_t [LANES-1:0]        lane_code;
+  logic [LANES-1:0]         repeated;
+  logic                     ready_q;
+  logic [3:0]               room;
   code_t [3:0][HISTORY-1:0] history;
   logic [3:0][HISTORY-1:0]  history_valid;
-  logic [LANES-1:0]    seen;
-  logic [3:0]          credits_full;
+  logic [LANES-1:0]         seen;
+  logic [3:0]               credits_full;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_entry[lane].bucket = ins_key[lane][12:2];
@@ -64,22 +63,22 @@ module hme_distributor #(
     assign lane_entry[lane].size = ins_size[lane];
     assign lane_entry[lane].x = ins_x[lane];
     assign lane_entry[lane].y = ins_y[lane];
-    assign lane_code[lane] = {ins_key[lane][27:2], ins_size[lane]};
-    assign lane_slice[lane] = ins_key[lane][1:0];
+    assign lane_code[lane] = {ins_code[lane], ins_size[lane]};
   end
 
-  // equal codes imply the same slice, so this compare is shared
+  // The code leaves out the slice bits, so a repeat within the group must
+  // also go to the same slice.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       repeated[lane] = 1'b0;
       for (int earlier = 0; earlier < LANES; earlier++) begin
-        if (earlier < lane && ins_valid[earlier] && lane_code[earlier] == lane_code[lane])
+        if (earlier < lane && (|(ins_target[earlier] & ins_target[lane])) && lane_code[earlier] == lane_code[lane])
           repeated[lane] = 1'b1;
       end
     end
   end
 
-  // history of the lane's own slice
+  // history of the lane's own slice, picked by the registered slice mask
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       code_t [HISTORY-1:0] recent;
@@ -87,10 +86,8 @@ module hme_distributor #(
       recent = '0;
       recent_valid = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (lane_slice[lane] == 2'(slice)) begin
-          recent = recent | history[slice];
-          recent_valid = recent_valid | history_valid[slice];
-        end
+        recent = recent | ({HISTORY*$bits(code_t){ins_target[lane][slice]}} & history[slice]);
+        recent_valid = recent_valid | ({HISTORY{ins_target[lane][slice]}} & history_valid[slice]);
       end
       seen[lane] = repeated[lane];
       for (int entry = 0; entry < HISTORY; entry++) begin
@@ -101,51 +98,58 @@ module hme_distributor #(
   end
 
   // An insertion goes straight to its slice when that slice has a free lane
-  // and credit, and otherwise waits one or more cycles in the held place of
-  // its lane. Held insertions go first.
-  held_t [LANES-1:0]      held_q;
-  logic [LANES-1:0][1:0]  held_slice_q;
-  logic [LANES-1:0]       held_valid_q;
-  logic [LANES-1:0]       held_valid_next;
-  logic [LANES-1:0][1:0]  held_slice_next;
-  logic [LANES-1:0]       hold;
+  // and credit, and otherwise waits one cycle in the held place of its lane.
+  // Held insertions go first. A group is taken only when every held
+  // insertion is sure to leave, so the held places then take the new group.
+  held_t [LANES-1:0]       held_q;
+  logic [LANES-1:0][3:0]   held_target_q;
+  logic [LANES-1:0]        held_valid_q;
+  logic [LANES-1:0]        held_valid_next;
+  logic [LANES-1:0]        hold;
   logic [SLICES*LANES-1:0] arrive;
-  logic [SLICES*LANES-1:0] drop;
   logic [SLICES*LANES-1:0] send_held;
   logic [SLICES*LANES-1:0] send_arrival;
+  logic [LANES-1:0]        drop;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     logic [CREDIT_BITS-1:0] credits_q;
-    logic [CREDIT_BITS-1:0] credits_next;
+    logic [CREDIT_BITS-1:0] credits_base;
     code_t [HISTORY-1:0]    history_q;
     logic [HISTORY-1:0]     history_valid_q;
+    logic [1:0]             history_pointer_q;
     logic [LANES-1:0]       slice_arrive;
+    logic [LANES-1:0]       slice_offer;
     logic [LANES-1:0]       slice_held;
-    logic [LANES-1:0]       slice_drop;
-    logic [SOURCES-1:0]     source_valid;
-    held_t [SOURCES-1:0]    source;
-    logic [SOURCES-1:0]     pick0;
-    logic [SOURCES-1:0]     pick1;
+    logic [LANES-1:0]       held_first;
+    logic [LANES-1:0]       held_second;
+    logic [LANES-1:0]       arrival_first;
+    logic [LANES-1:0]       arrival_second;
+    logic [2:0]             held_count;
+    logic [2:0]             offer_count;
     logic [1:0]             budget;
+    logic                   slot0_held;
+    logic                   slot0_arrival;
+    logic                   slot1_held;
+    logic                   slot1_first;
+    logic                   slot1_second;
+    logic                   any_arrival;
+    logic                   two_arrivals;
     logic [1:0]             sent;
     logic [1:0]             returned;
+    held_t                  held_first_entry;
+    held_t                  held_second_entry;
+    held_t                  first_entry;
+    held_t                  second_entry;
     held_t                  send0;
     held_t                  send1;
 
-    // arrivals for this slice
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic hit;
-        hit = ins_valid[lane] & (lane_slice[lane] == 2'(slice));
-        slice_arrive[lane] = ready_q & hit & ~seen[lane];
-        slice_drop[lane] = ready_q & hit & seen[lane];
-        slice_held[lane] = held_valid_q[lane] & (held_slice_q[lane] == 2'(slice));
+        slice_offer[lane] = ready_q & ins_target[lane][slice];
+        slice_arrive[lane] = slice_offer[lane] & ~seen[lane];
+        slice_held[lane] = held_valid_q[lane] & held_target_q[lane][slice];
       end
     end
-
-    // first two sources within the credits, held places first
-    assign source_valid = {slice_arrive, slice_held};
-    assign source = {lane_entry, held_q};
 
     always_comb begin
       if (credits_q >= 2)
@@ -154,91 +158,132 @@ module hme_distributor #(
         budget = credits_q[1:0];
     end
 
+    // order within the held places and within the arrivals
     always_comb begin
-      logic [1:0] found;
-      found = 2'd0;
-      pick0 = '0;
-      pick1 = '0;
-      for (int index = 0; index < SOURCES; index++) begin
-        if (source_valid[index] && found < budget) begin
-          if (found == 2'd0)
-            pick0[index] = 1'b1;
-          else
-            pick1[index] = 1'b1;
-          found = found + 2'd1;
-        end
+      logic [2:0] held_before;
+      logic [2:0] arrived_before;
+      held_before = '0;
+      arrived_before = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_first[lane] = slice_held[lane] & (held_before == 3'd0);
+        held_second[lane] = slice_held[lane] & (held_before == 3'd1);
+        arrival_first[lane] = slice_arrive[lane] & (arrived_before == 3'd0);
+        arrival_second[lane] = slice_arrive[lane] & (arrived_before == 3'd1);
+        held_before = held_before + 3'(slice_held[lane]);
+        arrived_before = arrived_before + 3'(slice_arrive[lane]);
       end
-      sent = found;
+      any_arrival = arrived_before != 3'd0;
+      two_arrivals = arrived_before >= 3'd2;
     end
 
+    always_comb begin
+      held_count = '0;
+      offer_count = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_count = held_count + 3'(slice_held[lane]);
+        offer_count = offer_count + 3'(slice_offer[lane]);
+      end
+    end
+
+    // The two send places go to the held insertions first, then to the
+    // arrivals. Everything but the arrivals is known early in the cycle, so
+    // the filter result only picks between prepared entries.
+    assign slot0_held = budget != 2'd0 && held_count != 3'd0;
+    assign slot0_arrival = budget != 2'd0 && held_count == 3'd0;
+    assign slot1_held = budget == 2'd2 && held_count >= 3'd2;
+    assign slot1_first = budget == 2'd2 && held_count == 3'd1;
+    assign slot1_second = budget == 2'd2 && held_count == 3'd0;
+
+    assign sent[0] = slot0_held | (slot0_arrival & any_arrival);
+    assign sent[1] = slot1_held | (slot1_first & any_arrival) | (slot1_second & two_arrivals);
+
+    assign send_held[slice*LANES +: LANES] = (held_first & {LANES{budget != 2'd0}}) | (held_second & {LANES{budget == 2'd2}});
+    assign send_arrival[slice*LANES +: LANES] = (arrival_first & {LANES{slot0_arrival | slot1_first}})
+                                              | (arrival_second & {LANES{slot1_second}});
     assign arrive[slice*LANES +: LANES] = slice_arrive;
-    assign drop[slice*LANES +: LANES] = slice_drop;
-    assign send_held[slice*LANES +: LANES] = pick0[LANES-1:0] | pick1[LANES-1:0];
-    assign send_arrival[slice*LANES +: LANES] = pick0[SOURCES-1:LANES] | pick1[SOURCES-1:LANES];
 
     always_comb begin
-      logic [HELD_BITS-1:0] value0;
-      logic [HELD_BITS-1:0] value1;
-      value0 = '0;
-      value1 = '0;
-      for (int index = 0; index < SOURCES; index++) begin
-        value0 = value0 | ({HELD_BITS{pick0[index]}} & source[index]);
-        value1 = value1 | ({HELD_BITS{pick1[index]}} & source[index]);
+      held_first_entry = '0;
+      held_second_entry = '0;
+      first_entry = '0;
+      second_entry = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_first_entry = held_first_entry | ({HELD_BITS{held_first[lane]}} & held_q[lane]);
+        held_second_entry = held_second_entry | ({HELD_BITS{held_second[lane]}} & held_q[lane]);
+        first_entry = first_entry | ({HELD_BITS{arrival_first[lane]}} & lane_entry[lane]);
+        second_entry = second_entry | ({HELD_BITS{arrival_second[lane]}} & lane_entry[lane]);
       end
-      send0 = value0;
-      send1 = value1;
     end
 
-    assign send_valid[slice] = {sent == 2'd2, sent != 2'd0};
+    assign send0 = slot0_held ? held_first_entry : first_entry;
+    assign send1 = slot1_held ? held_second_entry : (slot1_first ? first_entry : second_entry);
+
+    assign send_valid[slice] = sent;
     assign send_bucket[slice] = {send1.bucket, send0.bucket};
     assign send_entry[slice] = {
       send1.x, send1.y, current_slot, send1.size, send1.tag,
       send0.x, send0.y, current_slot, send0.size, send0.tag
     };
 
-    // credits
+    // credits, with the sends subtracted last
     assign returned = {1'b0, retire[slice][0]} + {1'b0, retire[slice][1]};
-    assign credits_next = credits_q - CREDIT_BITS'(sent) + CREDIT_BITS'(returned);
+    assign credits_base = credits_q + CREDIT_BITS'(returned);
 
     always_ff @(posedge clk) begin
       if (rst)
         credits_q <= CREDIT_BITS'(INS_CREDITS);
+      else if (sent[1])
+        credits_q <= credits_base - CREDIT_BITS'(2);
+      else if (sent[0])
+        credits_q <= credits_base - CREDIT_BITS'(1);
       else
-        credits_q <= credits_next;
+        credits_q <= credits_base;
     end
 
-    // last four sent, newest first
+    // The last four sent are kept in a ring, oldest overwritten first, so a
+    // send writes only its own entry and the others need no shift.
     always_ff @(posedge clk) begin
-      if (sent == 2'd2)
-        history_q <= {history_q[HISTORY-3:0], {send0.bucket, send0.tag, send0.size}, {send1.bucket, send1.tag, send1.size}};
-      else if (sent == 2'd1)
-        history_q <= {history_q[HISTORY-2:0], {send0.bucket, send0.tag, send0.size}};
-      if (rst || ref_start)
+      for (int entry = 0; entry < HISTORY; entry++) begin
+        if (sent[0] && history_pointer_q == 2'(entry))
+          history_q[entry] <= {send0.bucket, send0.tag, send0.size};
+        else if (sent[1] && history_pointer_q + 2'd1 == 2'(entry))
+          history_q[entry] <= {send1.bucket, send1.tag, send1.size};
+      end
+      if (rst || ref_start) begin
         history_valid_q <= '0;
-      else if (sent == 2'd2)
-        history_valid_q <= {history_valid_q[HISTORY-3:0], 2'b11};
-      else if (sent == 2'd1)
-        history_valid_q <= {history_valid_q[HISTORY-2:0], 1'b1};
+      end else begin
+        for (int entry = 0; entry < HISTORY; entry++) begin
+          if ((sent[0] && history_pointer_q == 2'(entry)) || (sent[1] && history_pointer_q + 2'd1 == 2'(entry)))
+            history_valid_q[entry] <= 1'b1;
+        end
+      end
+      if (rst)
+        history_pointer_q <= '0;
+      else
+        history_pointer_q <= history_pointer_q + 2'(sent[0]) + 2'(sent[1]);
     end
 
     assign history[slice] = history_q;
     assign history_valid[slice] = history_valid_q;
     assign credits_full[slice] = credits_q == CREDIT_BITS'(INS_CREDITS);
 
-    // Held insertions go first, so a group can be taken next cycle when every
-    // insertion still held for this slice is sure to be sent then.
+    // The group in the register is judged as if the filter dropped none of
+    // it, which keeps the filter compare off the ready path. A dropped
+    // insertion can only leave more room, so the estimate is safe.
     always_comb begin
-      logic [$clog2(LANES + 1)-1:0] waiting;
+      logic [2:0] wanted;
+      logic [2:0] leaving;
+      logic [2:0] waiting;
+      logic [CREDIT_BITS-1:0] credits_left;
       logic [1:0] next_budget;
-      waiting = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (held_valid_next[lane] && held_slice_next[lane] == 2'(slice))
-          waiting = waiting + 1'b1;
-      end
-      if (credits_next >= 2)
+      wanted = held_count + offer_count;
+      leaving = (wanted > 3'(budget)) ? 3'(budget) : wanted;
+      waiting = wanted - leaving;
+      credits_left = credits_q - CREDIT_BITS'(leaving) + CREDIT_BITS'(returned);
+      if (credits_left >= 2)
         next_budget = 2'd2;
       else
-        next_budget = credits_next[1:0];
+        next_budget = credits_left[1:0];
       room[slice] = waiting <= {1'b0, next_budget};
     end
   end
@@ -259,16 +304,15 @@ module hme_distributor #(
       end
       hold[lane] = arrives & ~sent_now;
       held_valid_next[lane] = (held_valid_q[lane] & ~leaves) | hold[lane];
-      held_slice_next[lane] = hold[lane] ? lane_slice[lane] : held_slice_q[lane];
+      drop[lane] = ready_q & (|ins_target[lane]) & seen[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (hold[lane])
-        held_q[lane] <= lane_entry[lane];
+    if (ready_q) begin
+      held_q <= lane_entry;
+      held_target_q <= ins_target;
     end
-    held_slice_q <= held_slice_next;
     if (rst)
       held_valid_q <= '0;
     else
@@ -284,14 +328,31 @@ module hme_distributor #(
   end
 
   assign ins_ready = ready_q;
-  assign idle = (held_valid_q == '0) & (&credits_full);
 
-  // outcome counts
-  logic [7:0]  retired;
-  logic [15:0] retired_cause;
+  // Outcome counts lag the events by up to two cycles. The drops come late
+  // from the filter compare, so they are registered before they are added.
+  logic [7:0]       retired_q;
+  logic [15:0]      retired_cause_q;
+  logic [LANES-1:0] drop_q;
+  logic [LANES-1:0] flat_q;
 
-  assign retired = retire;
-  assign retired_cause = retire_cause;
+  always_ff @(posedge clk) begin
+    retired_cause_q <= retire_cause;
+    if (rst) begin
+      retired_q <= '0;
+      drop_q <= '0;
+      flat_q <= '0;
+    end else begin
+      retired_q <= retire;
+      drop_q <= drop;
+      flat_q <= flat & {LANES{ready_q}};
+    end
+  end
+
+  // The counter pipeline must be empty before the root gates close, since
+  // the register file adds the increments on the ungated clock.
+  assign idle = (held_valid_q == '0) & (&credits_full) & (retired_q == '0) & (drop_q == '0) & (flat_q == '0)
+              & (written_inc == '0) & (duplicate_inc == '0) & (cap_inc == '0) & (replace_inc == '0) & (flat_inc == '0);
 
   always_ff @(posedge clk) begin
     logic [3:0] written;
@@ -304,25 +365,19 @@ module hme_distributor #(
     cap = '0;
     replaced = '0;
     flats = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int place = 0; place < 2; place++) begin
-        if (retired[2 * slice + place]) begin
-          case (retired_cause[4 * slice + 2 * place +: 2])
-            CAUSE_WRITTEN: written = written + 1'b1;
-            CAUSE_DUPLICATE: duplicate = duplicate + 1'b1;
-            CAUSE_CAP: cap = cap + 1'b1;
-            default: replaced = replaced + 1'b1;
-          endcase
-        end
+    for (int place = 0; place < 2 * SLICES; place++) begin
+      if (retired_q[place]) begin
+        case (retired_cause_q[2 * place +: 2])
+          CAUSE_WRITTEN: written = written + 1'b1;
+          CAUSE_DUPLICATE: duplicate = duplicate + 1'b1;
+          CAUSE_CAP: cap = cap + 1'b1;
+          default: replaced = replaced + 1'b1;
+        endcase
       end
     end
-    for (int index = 0; index < SLICES * LANES; index++) begin
-      if (drop[index])
-        duplicate = duplicate + 1'b1;
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (ready_q && flat[lane])
-        flats = flats + 1'b1;
+      duplicate = duplicate + 4'(drop_q[lane]);
+      flats = flats + 3'(flat_q[lane]);
     end
     if (rst) begin
       written_inc <= '0;

@@ -13,12 +13,13 @@ module hme_hash_pipeline #(
   output logic                                   tlast_error,
   output logic                                   ref_end,
   output logic                                   busy,
-  output logic [2*POSITIONS_PER_CYCLE-1:0]       ins_valid,
   output logic [2*POSITIONS_PER_CYCLE-1:0][31:0] ins_key,
   output logic [2*POSITIONS_PER_CYCLE-1:0]       ins_size,
   output logic [2*POSITIONS_PER_CYCLE-1:0][10:0] ins_x,
   output logic [2*POSITIONS_PER_CYCLE-1:0][10:0] ins_y,
   input  logic                                   ins_ready,
+  output logic [2*POSITIONS_PER_CYCLE-1:0][3:0]  ins_target,
+  output logic [2*POSITIONS_PER_CYCLE-1:0][25:0] ins_code,
   output logic [2*POSITIONS_PER_CYCLE-1:0]       flat,
   input  logic                                   mbist_en,
   input  logic                                   test_mode,
@@ -546,21 +547,28 @@ module hme_hash_pipeline #(
     .macro_rdata  (pair_rdata)
   );
 
-  // insertion group, lanes 0 to P-1 for 8x8 and P to 2P-1 for 16x16 at the same x
-  assign out_occupied = |ins_valid || |flat;
+  // Insertion group, lanes 0 to P-1 for 8x8 and P to 2P-1 for 16x16 at the
+  // same x. A lane is valid through ins_target, one bit for the slice of its
+  // key (bits 1:0), so the distributor's slice selects come from flip-flops.
+  // out_occupied has its own flip-flop, because advance must not wait for the
+  // wide fanout of ins_target.
   assign advance = !out_occupied || ins_ready;
 
   always_ff @(posedge clk) begin
     if (rst || ref_start) begin
-      ins_valid <= '0;
+      ins_target <= '0;
       flat <= '0;
+      out_occupied <= 1'b0;
       out_last <= 1'b0;
     end else if (advance) begin
+      out_occupied <= block_valid && (|block_exists8 || |block_exists16);
       for (int lane = 0; lane < P; lane++) begin
-        ins_valid[lane] <= block_valid && block_exists8[lane] && !block8_is_flat[lane];
         flat[lane] <= block_valid && block_exists8[lane] && block8_is_flat[lane];
-        ins_valid[P+lane] <= block_valid && block_exists16[lane] && !block16_is_flat[lane];
         flat[P+lane] <= block_valid && block_exists16[lane] && block16_is_flat[lane];
+        for (int slice = 0; slice < 4; slice++) begin
+          ins_target[lane][slice] <= block_valid && block_exists8[lane] && !block8_is_flat[lane] && block8_key[lane][1:0] == 2'(slice);
+          ins_target[P+lane][slice] <= block_valid && block_exists16[lane] && !block16_is_flat[lane] && block16_key[lane][1:0] == 2'(slice);
+        end
       end
       out_last <= block_last;
     end
@@ -583,6 +591,19 @@ module hme_hash_pipeline #(
       ins_x[P+lane] <= block_x[lane];
       ins_y[lane] <= block_y8;
       ins_y[P+lane] <= block_y16;
+    end
+  end
+
+  // ins_code repeats key bits 27:2 for the distributor's recent-key filter,
+  // so the filter compares and the send muxes have their own flip-flops. It
+  // is on the ungated clock with an enable, which also keeps synthesis from
+  // merging it with ins_key.
+  always_ff @(posedge clk) begin
+    if (advance && block_valid) begin
+      for (int lane = 0; lane < P; lane++) begin
+        ins_code[lane] <= block8_key[lane][27:2];
+        ins_code[P+lane] <= block16_key[lane][27:2];
+      end
     end
   end
 

@@ -67,7 +67,8 @@ module hme_line_buffer #(
   logic [9:0]            data_read_index;
   logic [1:0]            data_write;
   logic [9:0]            data_write_index;
-  logic [3*LANES-1:0]    old_source;
+  logic [LANES-1:0][4:0] issue_old_select;
+  logic [LANES-1:0][4:0] old_select;
   logic [11:0]           new_source;
 
   // access plan of the issuing group
@@ -82,13 +83,30 @@ module hme_line_buffer #(
         end
   end
 
+  // The source of each lane's old hash is decoded at the issue and kept one
+  // hot for the data stage, so the select is off the CRC path that follows.
+  always_comb begin
+    issue_old_select = '0;
+    for (int group = 0; group < GROUPS; group++)
+      if (read_group == 5'(group))
+        for (int lane = 0; lane < LANES; lane++)
+          if (reads(group, (LANES * group + lane) / 2))
+            issue_old_select[lane][2 * macro_of((LANES * group + lane) / 2) + (LANES * group + lane) % 2] = 1'b1;
+          else
+            issue_old_select[lane][4] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid)
+      old_select <= issue_old_select;
+  end
+
   // access plan of the group in the data stage
   always_comb begin
     data_read = '0;
     data_read_index = '0;
     data_write = '0;
     data_write_index = '0;
-    old_source = '0;
     new_source = '0;
     for (int group = 0; group < GROUPS; group++)
       if (data_group == 5'(group)) begin
@@ -107,11 +125,6 @@ module hme_line_buffer #(
                 new_source[3*(2*macro_of(word)+half) +: 3] = 3'd4;
           end
         end
-        for (int lane = 0; lane < LANES; lane++)
-          if (reads(group, (LANES * group + lane) / 2))
-            old_source[3*lane +: 3] = 3'(2 * macro_of((LANES * group + lane) / 2) + (LANES * group + lane) % 2);
-          else
-            old_source[3*lane +: 3] = 3'd4;
       end
   end
 
@@ -143,15 +156,11 @@ module hme_line_buffer #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_old
-    always_comb begin
-      case (old_source[3*lane +: 3])
-        3'd0: old_hash[lane] = macro_rdata[0][31:0];
-        3'd1: old_hash[lane] = macro_rdata[0][63:32];
-        3'd2: old_hash[lane] = macro_rdata[1][31:0];
-        3'd3: old_hash[lane] = macro_rdata[1][63:32];
-        default: old_hash[lane] = held_old;
-      endcase
-    end
+    assign old_hash[lane] = ({32{old_select[lane][0]}} & macro_rdata[0][31:0])
+                          | ({32{old_select[lane][1]}} & macro_rdata[0][63:32])
+                          | ({32{old_select[lane][2]}} & macro_rdata[1][31:0])
+                          | ({32{old_select[lane][3]}} & macro_rdata[1][63:32])
+                          | ({32{old_select[lane][4]}} & held_old);
   end
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro

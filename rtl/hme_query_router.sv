@@ -1,6 +1,7 @@
 module hme_query_router (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        qry_valid,
   output logic        qry_ready,
   input  logic [27:0] qry_key,
@@ -27,21 +28,28 @@ module hme_query_router (
 
   assign transfer = qry_valid & ready_q;
 
-  // query port register
+  // The query port register takes the bus in every cycle, so qry_valid
+  // drives no data enables. The slices read the fields only with a valid.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      slice_q <= qry_key[1:0];
-      route_bucket <= qry_key[12:2];
-      route_tag <= qry_key[27:13];
-      route_size <= qry_size;
-      route_live <= live;
-      route_id <= next_id_q;
-    end
+    slice_q <= qry_key[1:0];
+    route_bucket <= qry_key[12:2];
+    route_tag <= qry_key[27:13];
+    route_size <= qry_size;
+    route_live <= live;
+    route_id <= next_id_q;
   end
 
   // A query is outstanding until its response leaves the candidate port,
   // which bounds the queries in flight to the reorder buffer's eight places.
-  assign outstanding_next = outstanding_q + {3'd0, transfer} - {3'd0, cand_fire};
+  // The port handshakes arrive late, so they only pick between counts
+  // prepared from the register.
+  always_comb begin
+    case ({transfer, cand_fire})
+      2'b10: outstanding_next = outstanding_q + 4'd1;
+      2'b01: outstanding_next = outstanding_q - 4'd1;
+      default: outstanding_next = outstanding_q;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,7 +71,7 @@ module hme_query_router (
     assign route_valid[slice] = valid_q & (slice_q == slice[1:0]);
   end
 
-  assign qry_ready = ready_q & ~rst;
+  assign qry_ready = ready_q & ~port_rst;
   assign drained = ~valid_q & (outstanding_q == 4'd0);
 
 endmodule

@@ -2,6 +2,7 @@ module hme_response_merge (
   input  logic             clk,
   input  logic             clk_query,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic [3:0]       rsp_valid,
   input  logic [3:0][2:0]  rsp_id,
   input  logic [3:0][2:0]  rsp_count,
@@ -18,7 +19,10 @@ module hme_response_merge (
   logic [3:0][146:0] response;
   logic [7:0]        head_select;
   logic [2:0]        head_q;
-  logic              valid_q;
+  logic [1:0][146:0] port_q;
+  logic [1:0]        port_valid_q;
+  logic              port_write_q;
+  logic              port_read_q;
   logic              load;
   logic              from_buffer;
   logic [3:0]        at_head;
@@ -46,8 +50,11 @@ module hme_response_merge (
     next_response = value;
   end
 
-  assign load = (from_buffer | arriving) & (~valid_q | cand_ready);
-  assign cand_fire = valid_q & cand_ready;
+  // Two candidate port registers alternate, and the port shows the older
+  // one. A response is loaded into the free register, so cand_ready reaches
+  // only the valid bits and never the 147 data enables.
+  assign load = (from_buffer | arriving) & ~port_valid_q[port_write_q];
+  assign cand_fire = port_valid_q[port_read_q] & cand_ready;
 
   // A response that goes straight to the port register is written too, but
   // its place is not marked, so the write needs no port handshake.
@@ -78,26 +85,37 @@ module hme_response_merge (
     end
   end
 
-  // candidate port register
+  // candidate port registers
   always_ff @(posedge clk) begin
-    if (load)
-      {cand_count, cand_data} <= next_response;
+    for (int index = 0; index < 2; index++) begin
+      if (load && port_write_q == index[0])
+        port_q[index] <= next_response;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q <= 1'b0;
+      port_valid_q <= 2'b00;
+      port_write_q <= 1'b0;
+      port_read_q <= 1'b0;
       head_q <= 3'd0;
     end else begin
-      if (load)
-        valid_q <= 1'b1;
-      else if (cand_ready)
-        valid_q <= 1'b0;
-      if (load)
+      for (int index = 0; index < 2; index++) begin
+        if (load && port_write_q == index[0])
+          port_valid_q[index] <= 1'b1;
+        else if (cand_fire && port_read_q == index[0])
+          port_valid_q[index] <= 1'b0;
+      end
+      if (load) begin
+        port_write_q <= ~port_write_q;
         head_q <= head_q + 3'd1;
+      end
+      if (cand_fire)
+        port_read_q <= ~port_read_q;
     end
   end
 
-  assign cand_valid = valid_q & ~rst;
+  assign {cand_count, cand_data} = port_q[port_read_q];
+  assign cand_valid = port_valid_q[port_read_q] & ~port_rst;
 
 endmodule

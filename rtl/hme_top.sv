@@ -52,6 +52,7 @@ module hme_top #(
 
   // clocks and resets
   logic       rst;
+  logic       port_rst;
   logic       clear;
   logic       clearing;
   logic       gate_enable;
@@ -106,12 +107,13 @@ module hme_top #(
   logic        slots_quiet;
 
   // insertions
-  logic [LANES-1:0]       ins_valid;
   logic [LANES-1:0][31:0] ins_key;
   logic [LANES-1:0]       ins_size;
   logic [LANES-1:0][10:0] ins_x;
   logic [LANES-1:0][10:0] ins_y;
   logic                   ins_ready;
+  logic [LANES-1:0][3:0]  ins_target;
+  logic [LANES-1:0][25:0] ins_code;
   logic [LANES-1:0]       flat;
   logic                   distributor_idle;
   logic [3:0][1:0]        send_valid;
@@ -150,7 +152,8 @@ module hme_top #(
   hme_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst(rst)
+    .rst(rst),
+    .port_rst(port_rst)
   );
 
   hme_clock_root u_clock_root (
@@ -239,6 +242,7 @@ module hme_top #(
   hme_stream_input u_stream_input (
     .clk(clk),
     .rst(clear),
+    .port_rst(port_rst),
     .s_pix_tdata(s_pix_tdata),
     .s_pix_tvalid(s_pix_tvalid),
     .s_pix_tready(s_pix_tready),
@@ -310,12 +314,13 @@ module hme_top #(
     .tlast_error(tlast_error),
     .ref_end(ref_end),
     .busy(hash_busy),
-    .ins_valid(ins_valid),
     .ins_key(ins_key),
     .ins_size(ins_size),
     .ins_x(ins_x),
     .ins_y(ins_y),
     .ins_ready(ins_ready),
+    .ins_target(ins_target),
+    .ins_code(ins_code),
     .flat(flat),
     .mbist_en(mbist_en),
     .test_mode(test_mode),
@@ -333,12 +338,13 @@ module hme_top #(
   ) u_distributor (
     .clk(clk_hash),
     .rst(clear),
-    .ins_valid(ins_valid),
     .ins_key(ins_key),
     .ins_size(ins_size),
     .ins_x(ins_x),
     .ins_y(ins_y),
     .ins_ready(ins_ready),
+    .ins_target(ins_target),
+    .ins_code(ins_code),
     .flat(flat),
     .current_slot(current_slot),
     .ref_start(ref_start),
@@ -358,6 +364,7 @@ module hme_top #(
   hme_query_router u_query_router (
     .clk(clk),
     .rst(clear),
+    .port_rst(port_rst),
     .qry_valid(qry_valid),
     .qry_ready(qry_ready),
     .qry_key(qry_key[27:0]),
@@ -378,6 +385,7 @@ module hme_top #(
     .clk(clk),
     .clk_query(clk_query),
     .rst(clear),
+    .port_rst(port_rst),
     .rsp_valid(rsp_valid),
     .rsp_id(rsp_id),
     .rsp_count(rsp_count),
