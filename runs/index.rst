@@ -49,3 +49,33 @@ views with a 10% derate, so they are estimates.
      - not routed
      - 182.7 x 183.6 um, 36,205 cells after synthesis, 56.1% utilization
      - r03_slice_place.rst
+   * - r04
+     - hme_top
+     - detailed placement
+     - -721
+     - -695
+     - -9.1
+     - not routed
+     - not routed
+     - 406.1 x 397.4 um, 48,641 cells placed
+     - r04_top_first_place.rst
+   * - r05
+     - hme_top
+     - detailed placement
+     - -264.5
+     - -83.4
+     - +18.1
+     - not routed
+     - not routed
+     - 41,309 cells after synthesis, 48,697 placed
+     - r05_top_rtl_timing.rst
+   * - r06
+     - hme_slice
+     - clock tree
+     - -64.5
+     - -8.34
+     - +3.4 (FF)
+     - not routed
+     - not routed
+     - 792 clock buffers, 1,296 hold buffers
+     - r06_slice_cts.rst
