@@ -44,6 +44,11 @@ model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x64.v"]
 
+# the bench runs the whole engine, whose line buffers stand outside the slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,7 +12,7 @@ module hme_tb;
   localparam logic [11:0] WRITTEN_ADDRESS = 12'h020;
   localparam logic [11:0] DUPLICATE_ADDRESS = 12'h024;
   localparam logic [11:0] CAP_ADDRESS = 12'h028;
-  localparam logic [11:0] FULL_ADDRESS = 12'h02C;
+  localparam logic [11:0] REPLACE_ADDRESS = 12'h02C;
   localparam logic [11:0] FLAT_ADDRESS = 12'h030;
   localparam logic [11:0] MBIST_CTRL_ADDRESS = 12'h040;
   localparam logic [11:0] MBIST_STATUS_ADDRESS = 12'h044;
@@ -27,6 +27,7 @@ module hme_tb;
   localparam int LATENCY = 9;
   localparam int NODE_LATENCY = 12;
   localparam int OUTSTANDING_LIMIT = 8;
+  localparam int SCRUB_CYCLES = 256;
 
   // ports
 
@@ -135,7 +136,7 @@ module hme_tb;
   longint release_edge;
   bit resume_pending;
   int reset_edges;
-  int axil_reset_edges;
+  bit axil_in_reset;
   int writes_pending;
   int reads_pending;
 
@@ -223,8 +224,8 @@ module hme_tb;
     if (!sample.rst_n && (sample.pix_ready || sample.qry_ready || sample.cand_valid))
       fail($sformatf("port active in core reset (tready %0d, qry_ready %0d, cand_valid %0d)",
                      sample.pix_ready, sample.qry_ready, sample.cand_valid));
-    if (!sample.aresetn && axil_reset_edges != 0 && (sample.awready || sample.wready || sample.bvalid || sample.arready || sample.rvalid))
-      fail($sformatf("AXI4-Lite output high while s_axil_aresetn is low (awready %0d, wready %0d, bvalid %0d, arready %0d, rvalid %0d)",
+    if (axil_in_reset && (sample.awready || sample.wready || sample.bvalid || sample.arready || sample.rvalid))
+      fail($sformatf("AXI4-Lite output high after s_axil_aclk sampled s_axil_aresetn low (awready %0d, wready %0d, bvalid %0d, arready %0d, rvalid %0d)",
                      sample.awready, sample.wready, sample.bvalid, sample.arready, sample.rvalid));
 
     if (sample.mbist_en && (sample.pix_ready || sample.qry_ready))
@@ -289,14 +290,13 @@ module hme_tb;
   endfunction
 
   function automatic void settle_axil();
+    axil_in_reset = !sample.aresetn;
     if (!sample.aresetn) begin
       writes_pending = 0;
       reads_pending = 0;
-      axil_reset_edges++;
       axil_previous = sample;
       return;
     end
-    axil_reset_edges = 0;
     aw_fire = sample.awvalid && sample.awready;
     w_fire = sample.wvalid && sample.wready;
     b_fire = sample.bvalid && sample.bready;
@@ -395,10 +395,10 @@ module hme_tb;
     reference_frame found = null;
     foreach (references[index]) begin
       reference_frame frame = references[index];
-      if (frame.epoch == query_epoch && frame.slot == slot && frame.first_beat != 0 && frame.first_beat <= transfer)
+      if (frame.epoch == query_epoch && frame.slot == slot && frame.resumed != 0 && frame.resumed <= transfer)
         found = frame;
     end
-    if (found == null || found.last_beat == 0 || found.last_beat >= transfer)
+    if (found == null || found.last_beat == 0 || found.last_beat >= transfer || found.hidden_until >= transfer)
       return null;
     return found;
   endfunction
@@ -461,6 +461,11 @@ module hme_tb;
       end
       if (!frame.exists(x, y, query.size)) begin
         message = $sformatf("%s: position outside the %0dx%0d frame", where, frame.width, frame.height);
+        return 2;
+      end
+      if (!frame.inserted(x, y, query.size)) begin
+        found = frame.hash(x, y, query.size);
+        message = $sformatf("%s: block hash there %08h, but the reference was cut before its last row", where, found);
         return 2;
       end
       candidates_checked++;
@@ -563,11 +568,17 @@ module hme_tb;
   // a core reset abandons the stream, and core_reset_begin clears its signals
   task automatic stream_reference(reference_frame frame);
     int row_count = 0;
+    int sent = 0;
     int generation = stream_generation;
-    longint seen = 0;
     for (int stripe = 0; stripe < frame.stripes; stripe++)
       for (int row = 0; row < frame.height; row++) begin
         for (int number = 0; number < 20; number++) begin
+          if (sent == frame.cut_beats) begin
+            frame.last_beat = cycle;
+            s_pix_tvalid = 0;
+            s_pix_tlast = 0;
+            return;
+          end
           while (stream_gap != 0 && random_below(100) < stream_gap && generation == stream_generation) begin
             s_pix_tvalid = 0;
             tick();
@@ -575,28 +586,29 @@ module hme_tb;
           if (generation != stream_generation)
             return;
           s_pix_tdata = frame.beat(stripe, row, number);
-          s_pix_tuser = stripe == 0 && row == 0 && number == 0;
+          s_pix_tuser = sent == 0;
           s_pix_tlast = (row_count == frame.tlast_error_row) ? number == 18 : number == 19;
           s_pix_tvalid = 1;
           if (s_pix_tuser)
             frame.presented = cycle;
+          do begin
+            tick();
+            if (generation != stream_generation)
+              return;
+          end while (!pixel_fire);
 
-          // the start beat is seen once, held through the scrub, and then taken
-          for (int handshake = 0; handshake < (s_pix_tuser ? 2 : 1); handshake++) begin
-            do begin
-              tick();
-              if (generation != stream_generation)
-                return;
-            end while (!pixel_fire);
-            if (handshake == 0)
-              seen = cycle;
-            else if (cycle == seen + 1)
-              fail("s_pix_tready stayed high after the start beat was seen");
-          end
-          if (s_pix_tuser)
+          // the start beat is transferred once and held through the scrub
+          if (sent == 0) begin
             frame.first_beat = cycle;
-          if (row == 0 && number == 0)
+            s_pix_tuser = 0;
+          end else if (sent == 1) begin
+            frame.resumed = cycle;
+            frame.stripe_start[0] = cycle;
+            if (cycle - frame.first_beat <= SCRUB_CYCLES)
+              fail($sformatf("beat taken %0d cycles after the start beat, within the scrub", cycle - frame.first_beat));
+          end else if (row == 0 && number == 0)
             frame.stripe_start[stripe] = cycle;
+          sent++;
         end
         row_count++;
       end
@@ -758,29 +770,70 @@ module hme_tb;
   task automatic learn_slot(reference_frame frame);
     logic [31:0] status;
     bit [3:0] used = live_slots(frame.index);
+    int expected = oldest_slot(frame.index);
+    int earlier = 0;
+    int node_demand [4] = '{default: 0};
+    bit nodes_short = 0;
+    int polls = 0;
+    bit scrub_seen = 0;
     int slot;
-    waiting_for = $sformatf("first beat of reference %0d", frame.index);
-    while (frame.first_beat == 0)
-      tick();
+    for (int candidate = SLOTS - 1; candidate >= 0; candidate--)
+      if (!used[candidate])
+        expected = candidate;
+    foreach (references[index])
+      earlier += references[index].epoch == epoch && references[index].index < frame.index;
+
+    // reads that fall wholly between the start beat and the next one must meet the scrub
+    waiting_for = $sformatf("beat after the start of reference %0d", frame.index);
+    while (frame.resumed == 0)
+      if (frame.first_beat == 0)
+        tick();
+      else begin
+        read_register(STATUS_ADDRESS, status);
+        if (frame.resumed == 0) begin
+          polls++;
+          scrub_seen |= status[3];
+        end
+      end
+    if (polls >= 2 && !scrub_seen)
+      fail($sformatf("STATUS.SCRUBBING not seen in %0d reads while the start beat of reference %0d was held", polls,
+                     frame.index));
     read_register(STATUS_ADDRESS, status);
     slot = status[9:8];
     if (frame.last_beat == 0 && !status[4])
       fail($sformatf("STATUS %08h: IN_REFERENCE clear during reference %0d", status, frame.index));
     if (status[1] || status[3])
-      fail($sformatf("STATUS %08h: REF_DONE or SCRUBBING set after the first beat", status));
-    if (used != 4'hF && used[slot])
-      fail($sformatf("reference %0d took slot %0d, but slots %b were never used", frame.index, slot, ~used));
-    if (used == 4'hF && slot != oldest_slot(frame.index))
-      fail($sformatf("reference %0d took slot %0d, the oldest is %0d", frame.index, slot, oldest_slot(frame.index)));
+      fail($sformatf("STATUS %08h: REF_DONE or SCRUBBING set after the scrub", status));
+    if (slot != expected)
+      fail($sformatf("reference %0d took slot %0d, expected %0d (slots %b held references)", frame.index, slot,
+                     expected, used));
     used[slot] = 0;
     if (status[15:12] != used)
       fail($sformatf("STATUS %08h: live slots %b, expected %b", status, status[15:12], used));
     frame.slot = slot;
 
-    // the previous reference is live once this one has started
+    // at most two older entries in a bucket leave an empty one, and from the
+    // fourth reference on each bucket reached takes at most one node
+    foreach (references[index]) begin
+      reference_frame other = references[index];
+      int order = 0;
+      if (other.epoch != epoch || other.index > frame.index)
+        continue;
+      foreach (references[number])
+        order += references[number].epoch == epoch && references[number].index < other.index;
+      if (order >= 3)
+        for (int slice = 0; slice < 4; slice++)
+          node_demand[slice] += other.touched_slice[slice];
+    end
+    foreach (node_demand[slice])
+      nodes_short |= node_demand[slice] > NODES_PER_SLICE;
+    if (frame.replaced < 0 && (earlier < 3 || !nodes_short))
+      frame.replaced = 0;
+
+    // the previous reference is live once the scrub for this one is done
     foreach (references[index])
       if (references[index].epoch == epoch && references[index].index < frame.index && references[index].done == 0)
-        references[index].done = frame.first_beat;
+        references[index].done = frame.resumed;
     resolve_deferred();
   endtask
 
@@ -792,7 +845,12 @@ module hme_tb;
     while (frame.last_beat == 0)
       tick();
     waiting_for = $sformatf("REF_DONE of reference %0d", frame.index);
-    do read_register(STATUS_ADDRESS, status); while (!status[1]);
+    // a query two cycles before a read that finds REF_DONE clear cannot see the reference
+    do begin
+      read_register(STATUS_ADDRESS, status);
+      if (!status[1])
+        frame.hidden_until = read_accepted - 2;
+    end while (!status[1]);
     frame.done = read_answered;
     if (status[4] || status[3])
       fail($sformatf("STATUS %08h: IN_REFERENCE or SCRUBBING set with REF_DONE", status));
@@ -805,32 +863,52 @@ module hme_tb;
     logic [31:0] written;
     logic [31:0] duplicate;
     logic [31:0] cap;
-    logic [31:0] full;
+    logic [31:0] replaced;
     logic [31:0] flat;
-    int expected_written = 0;
+    int expected_reached = 0;
     int expected_insertions = 0;
     int expected_flat = 0;
-    foreach (references[index])
-      if (references[index].index >= counter_base && references[index].epoch == epoch) begin
-        expected_written += references[index].touched;
-        expected_insertions += references[index].insertions;
-        expected_flat += references[index].flats;
+    int expected_replaced = 0;
+    foreach (references[index]) begin
+      reference_frame frame = references[index];
+      if (frame.index >= counter_base && frame.epoch == epoch) begin
+        expected_reached += frame.touched;
+        expected_insertions += frame.insertions;
+        expected_flat += frame.flats;
+        if (frame.replaced < 0 || expected_replaced < 0)
+          expected_replaced = -1;
+        else
+          expected_replaced += frame.replaced;
       end
+    end
     read_register(WRITTEN_ADDRESS, written);
     read_register(DUPLICATE_ADDRESS, duplicate);
     read_register(CAP_ADDRESS, cap);
-    read_register(FULL_ADDRESS, full);
+    read_register(REPLACE_ADDRESS, replaced);
     read_register(FLAT_ADDRESS, flat);
-    if (written + duplicate + cap + full != expected_insertions)
-      fail($sformatf("%s: outcomes %0d+%0d+%0d+%0d, expected %0d insertions", when, written, duplicate, cap,
-                     full, expected_insertions));
+    $display("%s: written %0d, duplicate %0d, cap %0d, replaced %0d, flat %0d", when, written, duplicate, cap,
+             replaced, flat);
+
+    // the first insertion of a reference into a bucket always writes, every later one is dropped
+    if (written + replaced != expected_reached)
+      fail($sformatf("%s: WRITTEN_COUNT %0d and REPLACE_COUNT %0d, expected %0d buckets reached", when, written,
+                     replaced, expected_reached));
+    if (duplicate + cap != expected_insertions - expected_reached)
+      fail($sformatf("%s: DUPLICATE_COUNT %0d and CAP_COUNT %0d, expected %0d dropped", when, duplicate, cap,
+                     expected_insertions - expected_reached));
+    if (expected_replaced >= 0 && replaced != expected_replaced)
+      fail($sformatf("%s: REPLACE_COUNT %0d, expected %0d", when, replaced, expected_replaced));
     if (flat != expected_flat)
       fail($sformatf("%s: FLAT_COUNT %0d, expected %0d", when, flat, expected_flat));
+  endtask
 
-    // the newest reference always finds room, so every bucket it reaches is written once
-    if (written != expected_written || full != 0)
-      fail($sformatf("%s: WRITTEN_COUNT %0d and FULL_COUNT %0d, expected %0d and 0", when, written, full,
-                     expected_written));
+  task automatic clear_counters();
+    write_register(WRITTEN_ADDRESS, 0);
+    write_register(DUPLICATE_ADDRESS, 0);
+    write_register(CAP_ADDRESS, 0);
+    write_register(REPLACE_ADDRESS, 0);
+    write_register(FLAT_ADDRESS, 0);
+    counter_base = next_index;
   endtask
 
   // query every distinct key of the given references in the given buckets
@@ -917,9 +995,17 @@ module hme_tb;
       read_register(STATUS_ADDRESS, status);
       if (status[2])
         clearing_until = read_accepted;
+      if (status[2] && status[0])
+        fail($sformatf("STATUS %08h: IDLE set while CLEARING", status));
     end while (status[2]);
+    if (clearing_until == 0)
+      fail($sformatf("STATUS %08h: CLEARING not seen after a reset or MBIST", status));
     if (first_ready != 0 && first_ready <= clearing_until)
       fail($sformatf("port ready at cycle %0d, while the clear ran until at least cycle %0d", first_ready, clearing_until));
+
+    // IDLE follows CLEARING by one cycle, so a read may fall between them
+    if (after_reset && status == 32'h0)
+      read_register(STATUS_ADDRESS, status);
     if (after_reset && status != 32'h1) begin
       read_register(STATUS_ADDRESS, again);
       fail($sformatf("STATUS %08h after the table clear, expected 00000001 (next read %08h)", status, again));
@@ -1053,6 +1139,10 @@ module hme_tb;
     $display("FIGURE stripe_cycles %0d", stripe_cycles);
     $display("stripe 0 %0d cycles, stripe 1 %0d cycles, %0d queries answered", frame.stripe_start[1] - frame.stripe_start[0],
              frame.done - frame.stripe_start[1], answered_queries);
+
+    // a 1920x1080 reference is 30 such stripes and must insert within 1.2 million cycles
+    if (30 * stripe_cycles >= 1200000)
+      fail($sformatf("stripe of 1080 rows took %0d cycles, over 40000", stripe_cycles));
     check_counters("workload reference");
 
     // every sampled bucket holds exactly one entry of each reference that reached it
@@ -1072,6 +1162,7 @@ module hme_tb;
 
   task automatic test_latency();
     reference_frame frames [4];
+    reference_frame fifth;
     query_record probes [$];
     int longest = 0;
     int node_latency = 0;
@@ -1136,15 +1227,126 @@ module hme_tb;
         node_latency = int'(query.answered - query.transfer);
     end
     $display("node walk adds %0d cycles", node_latency - longest);
+
+    // a fifth reference takes the first copy's slot and reaches buckets
+    // without a node, so a query through a node and a later one without can
+    // finish in one cycle in a slice
+    fifth = random_reference(64, 16);
+    run_reference(fifth);
+    for (int slice = 0; slice < 4; slice++) begin
+      int unsigned node_key = 0;
+      bit node_size = 0;
+      int unsigned plain_keys [$];
+      bit plain_sizes [$];
+      for (int bucket = slice; bucket < BUCKETS; bucket += 4) begin
+        if (node_key == 0 && frames[0].codes[bucket].size() == 1 && fifth.codes[bucket].size() == 0) begin
+          node_key = code_key(frames[0].codes[bucket][0], bucket, 1);
+          node_size = code_size(frames[0].codes[bucket][0]);
+        end
+        if (plain_keys.size() < 4 && fifth.codes[bucket].size() == 1 && frames[0].codes[bucket].size() == 0) begin
+          plain_keys.push_back(code_key(fifth.codes[bucket][0], bucket, 2));
+          plain_sizes.push_back(code_size(fifth.codes[bucket][0]));
+        end
+      end
+      if (node_key == 0 || plain_keys.size() < 4)
+        fail($sformatf("slice %0d has no node bucket or too few plain buckets for the finish test", slice));
+
+      for (int gap = 1; gap <= 6; gap++) begin
+        int unsigned plain_key = plain_keys[0];
+        bit plain_size = plain_sizes[0];
+        query_record first = new(node_key, node_size, -1);
+        query_record second = new(plain_key, plain_size, -1);
+        query_gap = gap;
+        query_queue.push_back(first);
+        query_queue.push_back(second);
+        wait_queries();
+        tick(4);
+        if (second.transfer - first.transfer != gap)
+          fail($sformatf("queries sent %0d cycles apart, expected %0d", second.transfer - first.transfer, gap));
+        if (first.count != 3 || second.count != 1)
+          fail($sformatf("slice %0d, gap %0d: %0d and %0d candidates, expected 3 and 1", slice, gap, first.count,
+                         second.count));
+        if (first.answered - first.transfer != NODE_LATENCY)
+          fail($sformatf("slice %0d, gap %0d: query through a node answered after %0d cycles", slice, gap,
+                         first.answered - first.transfer));
+      end
+
+      // one through a node and four without, one a cycle
+      begin
+        query_record burst [$];
+        query_record query = new(node_key, node_size, -1);
+        burst.push_back(query);
+        foreach (plain_keys[index]) begin
+          int unsigned plain_key = plain_keys[index];
+          bit plain_size = plain_sizes[index];
+          query = new(plain_key, plain_size, -1);
+          burst.push_back(query);
+        end
+        query_gap = 1;
+        foreach (burst[index])
+          query_queue.push_back(burst[index]);
+        wait_queries();
+        tick(4);
+        foreach (burst[index])
+          if (burst[index].count != (index == 0 ? 3 : 1))
+            fail($sformatf("slice %0d, burst query %0d: %0d candidates", slice, index, burst[index].count));
+      end
+    end
+    query_gap = 0;
+  endtask
+
+  // the second reference starts right after the first one's last beat
+  task automatic back_to_back(reference_frame first, reference_frame second, reference_frame queried);
+    reference_frame pool [$];
+    first.build();
+    second.build();
+    pool.push_back(queried);
+    pool.push_back(first);
+    pool.push_back(second);
+    query_background(pool);
+    fork
+      begin
+        references.push_back(first);
+        stream_reference(first);
+        references.push_back(second);
+        stream_reference(second);
+      end
+    join_none
+    tick();
+    learn_slot(first);
+    learn_slot(second);
+    wait_done(second);
+    query_background_stop();
+  endtask
+
+  // every bucket that either reference reached holds exactly one entry of each
+  task automatic census_after(reference_frame frames [$], reference_frame first, reference_frame second);
+    int buckets [$];
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (first.codes[bucket].size() != 0 || second.codes[bucket].size() != 0)
+        buckets.push_back(bucket);
+    census(frames, buckets);
+    foreach (buckets[index]) begin
+      int bucket = buckets[index];
+      if (hits(bucket, first) != (first.codes[bucket].size() != 0))
+        fail($sformatf("bucket %04h holds %0d entries of reference %0d", bucket, hits(bucket, first), first.index));
+      if (hits(bucket, second) != (second.codes[bucket].size() != 0))
+        fail($sformatf("bucket %04h holds %0d entries of reference %0d", bucket, hits(bucket, second), second.index));
+    end
   endtask
 
   task automatic test_references();
     reference_frame copies [$];
     reference_frame later;
+    reference_frame refill;
+    reference_frame fresh;
+    reference_frame shortened;
+    reference_frame following;
     reference_frame pool [$];
     int buckets [$];
     bit had_node [BUCKETS];
     int kept [4];
+    int replaced;
 
     power_up();
     set_enable(1);
@@ -1171,6 +1373,13 @@ module hme_tb;
       learn_slot(copies[index]);
     wait_done(copies[3]);
     query_background_stop();
+
+    // the fourth copy finds every word full, so it replaces where its slice has no node left
+    replaced = 0;
+    for (int slice = 0; slice < 4; slice++)
+      if (copies[0].touched_slice[slice] > NODES_PER_SLICE)
+        replaced += copies[0].touched_slice[slice] - NODES_PER_SLICE;
+    copies[3].replaced = replaced;
     check_counters("four equal references");
 
     // the fourth copy takes a node while the slice has one, else replaces the first
@@ -1199,6 +1408,12 @@ module hme_tb;
 
     // a fifth reference replaces the oldest slot while older ones stay visible
     later = random_reference(64, 32);
+    later.build();
+    replaced = 0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (later.codes[bucket].size() != 0 && copies[0].codes[bucket].size() != 0 && !had_node[bucket])
+        replaced++;
+    later.replaced = replaced;
     pool.delete();
     pool.push_back(copies[0]);
     pool.push_back(later);
@@ -1229,6 +1444,37 @@ module hme_tb;
         fail($sformatf("bucket %04h holds %0d entries of copy 1 (node %0d, reached %0d)", bucket,
                        hits(bucket, copies[1]), had_node[bucket], reached_later));
     end
+
+    // the copies' content again, followed at once by a random reference, so
+    // that the scrub of copy 2's slot waits for insertions in flight
+    clear_counters();
+    refill = new_reference(64, 32);
+    refill.copy_pixels(copies[0]);
+    fresh = random_reference(64, 32);
+    back_to_back(refill, fresh, copies[0]);
+    if (refill.slot != copies[1].slot || fresh.slot != copies[2].slot)
+      fail($sformatf("references took slots %0d and %0d, expected %0d and %0d", refill.slot, fresh.slot,
+                     copies[1].slot, copies[2].slot));
+    copies.push_back(refill);
+    copies.push_back(fresh);
+    census_after(copies, refill, fresh);
+    check_counters("copies' content and a random reference back to back");
+
+    // the same, cut short in row 21 of 32
+    clear_counters();
+    shortened = new_reference(64, 32);
+    shortened.copy_pixels(copies[0]);
+    shortened.cut(0, 21, 9);
+    following = random_reference(64, 32);
+    back_to_back(shortened, following, copies[0]);
+    if (shortened.slot != copies[3].slot || following.slot != later.slot)
+      fail($sformatf("cut and following references took slots %0d and %0d, expected %0d and %0d", shortened.slot,
+                     following.slot, copies[3].slot, later.slot));
+    copies.push_back(shortened);
+    copies.push_back(following);
+    census_after(copies, shortened, following);
+    check_counters("cut reference and the one after it");
+    query_all_positions(shortened);
   endtask
 
   task automatic test_content();
@@ -1312,6 +1558,8 @@ module hme_tb;
     reference_frame narrow;
     reference_frame least;
     reference_frame odd;
+    reference_frame sparse;
+    reference_frame again;
 
     power_up();
     set_enable(1);
@@ -1338,6 +1586,41 @@ module hme_tb;
     query_all_positions(least);
     query_all_positions(odd);
     query_all_positions(narrow);
+
+    // five keys, three flat references that send no slice anything, then
+    // the same five keys in the same slot
+    clear_counters();
+    sparse = new_reference(16, 16);
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x++)
+        sparse.set_pixel(x, y, 8'h5A);
+    sparse.fill_padding();
+    sparse.set_pixel(0, 0, 8'hA5);
+    sparse.set_pixel(15, 0, 8'h11);
+    sparse.set_pixel(0, 15, 8'h22);
+    sparse.set_pixel(15, 15, 8'h33);
+    run_reference(sparse);
+    if (sparse.insertions != 5)
+      fail($sformatf("sparse reference has %0d insertions in the bench model", sparse.insertions));
+    for (int round = 0; round < 3; round++) begin
+      reference_frame plain = new_reference(16, 16);
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+          plain.set_pixel(x, y, byte'(16 * round + 16));
+      plain.fill_padding();
+      run_reference(plain);
+    end
+    again = new_reference(16, 16);
+    again.copy_pixels(sparse);
+    run_reference(again);
+    if (again.slot != sparse.slot)
+      fail($sformatf("repeated sparse reference took slot %0d, not %0d", again.slot, sparse.slot));
+    check_counters("sparse, flat and sparse references");
+    expect_single(again, 0, 0, 0, "top left 8x8 block after three flat references");
+    expect_single(again, 8, 0, 0, "top right 8x8 block after three flat references");
+    expect_single(again, 0, 8, 0, "bottom left 8x8 block after three flat references");
+    expect_single(again, 8, 8, 0, "bottom right 8x8 block after three flat references");
+    expect_single(again, 0, 0, 1, "16x16 block after three flat references");
   endtask
 
   task automatic test_backpressure();
@@ -1648,8 +1931,21 @@ module hme_tb;
         s_axil_wvalid = 0;
       end
       s_axil_aresetn = 0;
-      for (int edges = 0; edges < 3; edges++)
+      do tick(); while (!axil_edge);
+
+      // requests presented while the reset is sampled low are ignored
+      s_axil_awaddr = FRAME_ADDRESS;
+      s_axil_wdata = 32'h0077_0077;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1;
+      s_axil_wvalid = 1;
+      s_axil_araddr = STATUS_ADDRESS;
+      s_axil_arvalid = 1;
+      for (int edges = 0; edges < 2; edges++)
         do tick(); while (!axil_edge);
+      s_axil_awvalid = 0;
+      s_axil_wvalid = 0;
+      s_axil_arvalid = 0;
       s_axil_aresetn = 1;
 
       // a read presented at the first edge with the reset released
@@ -1690,6 +1986,7 @@ module hme_tb;
     string fault;
     longint start;
     int written_before;
+    int shift_edges = 0;
 
     if (!$value$plusargs("bist_fault=%s", fault))
       fault = "";
@@ -1701,6 +1998,23 @@ module hme_tb;
       fail("+bist_fault names a subset but +expect_fail gives no macro mask");
 
     power_up();
+
+    // shift mode while idle, after which the core and the interface are reset
+    // because shifting leaves the netlist's flip-flops undefined
+    checks_armed = 0;
+    test_mode = 1;
+    scan_en = 1;
+    tick(4);
+    for (int count = 0; count < 16; count++) begin
+      tick();
+      shift_edges += axil_edge;
+    end
+    test_mode = 0;
+    scan_en = 0;
+    if (shift_edges != 16)
+      fail($sformatf("s_axil_aclk rose on %0d of 16 clk edges in shift mode", shift_edges));
+    power_up();
+
     set_enable(1);
     earlier = random_reference(64, 32);
     if (fault == "") begin
@@ -1742,11 +2056,7 @@ module hme_tb;
     expect_register(MBIST_FAIL0_ADDRESS, 0, "MBIST_FAIL0 after MBIST mode");
     expect_register(FRAME_ADDRESS, {4'd0, 12'd32, 4'd0, 12'd64}, "FRAME after MBIST mode");
     expect_register(WRITTEN_ADDRESS, written_before, "WRITTEN_COUNT after MBIST mode");
-    write_register(WRITTEN_ADDRESS, 0);
-    write_register(DUPLICATE_ADDRESS, 0);
-    write_register(CAP_ADDRESS, 0);
-    write_register(FULL_ADDRESS, 0);
-    write_register(FLAT_ADDRESS, 0);
+    clear_counters();
 
     // nothing is live, and the first reference inserts into an empty table
     for (int index = 0; index < 200; index++)
@@ -1794,6 +2104,7 @@ module hme_tb;
     release_edge = 0;
     resume_pending = 0;
     reset_edges = 0;
+    axil_in_reset = 0;
     writes_pending = 0;
     reads_pending = 0;
     waiting_for = "power-up";

@@ -128,13 +128,24 @@ package hme_tb_pkg;
     int touched;
     int touched_slice [4];
 
+    // a reference cut short by the next start sends cut_beats beats, and
+    // keeps whole stripes before cut_stripe and cut_rows rows of it
+    int cut_beats;
+    int cut_stripe;
+    int cut_rows;
+
+    // replacements that the insert rule fixes for this reference, or -1
+    int replaced;
+
     // what the bench saw of this reference
     int index;
     int epoch;
     int slot;
     longint presented;
     longint first_beat;
+    longint resumed;
     longint last_beat;
+    longint hidden_until;
     longint done;
     longint stripe_start [];
     int tlast_error_row;
@@ -149,7 +160,13 @@ package hme_tb_pkg;
       slot = -1;
       presented = 0;
       first_beat = 0;
+      resumed = 0;
       last_beat = 0;
+      hidden_until = 0;
+      cut_beats = -1;
+      cut_stripe = stripes;
+      cut_rows = 0;
+      replaced = -1;
       done = 0;
       tlast_error_row = -1;
       foreach (pixels[index])
@@ -193,6 +210,22 @@ package hme_tb_pkg;
     function bit exists(int x, int y, bit size);
       int reach = size ? 16 : 8;
       return x >= 0 && y >= 0 && x <= width - reach && y <= height - reach;
+    endfunction
+
+    function void cut(int stripe, int row, int beat);
+      cut_beats = (stripe * height + row) * 20 + beat;
+      cut_stripe = stripe;
+      cut_rows = row;
+    endfunction
+
+    // an existing position whose block lies in stripe rows that were sent whole
+    function bit inserted(int x, int y, bit size);
+      int reach = size ? 16 : 8;
+      if (!exists(x, y, size))
+        return 0;
+      if (x / 64 < cut_stripe)
+        return 1;
+      return x / 64 == cut_stripe && y + reach <= cut_rows;
     endfunction
 
     // hashes are kept for every position whose block lies in the padded frame
@@ -281,11 +314,11 @@ package hme_tb_pkg;
           hash16[y * span + x] = crc_pair(upper, lower);
         end
 
-      // flat blocks and bucket census at existing positions
+      // flat blocks and bucket census at inserted positions
       for (int size = 0; size < 2; size++)
         for (int y = 0; y < height; y++)
           for (int x = 0; x < width; x++)
-            if (exists(x, y, bit'(size))) begin
+            if (inserted(x, y, bit'(size))) begin
               bit flat = block_flat(x, y, size ? 16 : 8);
               if (size)
                 flat16[y * span + x] = flat;
@@ -298,11 +331,6 @@ package hme_tb_pkg;
                 add_code(hash(x, y, bit'(size)), bit'(size));
               end
             end
-    endfunction
-
-    function int positions(bit size);
-      int reach = size ? 16 : 8;
-      return (width - reach + 1) * (height - reach + 1);
     endfunction
 
   endclass
