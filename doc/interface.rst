@@ -175,7 +175,7 @@ s_pix_tready is low:
   after MBIST has finished,
 - while CTRL.ENABLE is clear,
 - from a beat with s_pix_tuser until the previous reference has retired and
-  the new slot has been scrubbed (about 600 cycles),
+  the new slot has been scrubbed (256 to about 750 cycles),
 - while the hash pipeline or the distributor is full.
 
 The beat that carries s_pix_tuser is transferred like any other. The engine
@@ -228,7 +228,7 @@ wstrb selects the bytes written.
    * - 0x008
      - STATUS
      - RO
-     - 0x1
+     - 0x4, then 0x1
      - bit 0 IDLE, bit 1 REF_DONE, bit 2 CLEARING, bit 3 SCRUBBING, bit 4
        IN_REFERENCE, bits 9:8 current slot, bits 15:12 live slots
    * - 0x00C
@@ -287,9 +287,11 @@ wstrb selects the bytes written.
      - 0
      - fail bits of macros 32 to 43 in bits 11:0
 
-The counters are 32 bits and wrap. They count an event up to two cycles
+STATUS reads 0x4 (CLEARING) while the table is cleared after a reset, and
+0x1 (IDLE) once the clear has finished with ENABLE clear. The counters are 32
+bits and wrap. They count an event up to two cycles
 after it, and STATUS.IDLE waits for the counts. RC means that a write of any value clears
-the counter. FRAME takes effect at the next reference start, and a value
+the counter. FRAME takes effect when the next start beat is transferred, and a value
 outside 16 to 2048 is stored as the nearer bound. STATUS.IDLE is set one cycle after the
 root clock gates close, which they do once ENABLE is clear and the engine has
 drained. After a reset or MBIST it therefore rises one cycle after

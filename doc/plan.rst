@@ -208,7 +208,8 @@ top level runs a reference as follows.
 
 1. A beat with s_pix_tuser set starts a reference. If a reference is still in
    progress, it ends there, and only positions whose blocks lie in stripe
-   rows that were complete before the start are inserted. The engine holds the beat and the stream is not
+   rows that were complete before the start are inserted. FLAT_COUNT counts
+   only such positions, and the cut row does not set ERROR.TLAST. The engine holds the beat and the stream is not
    ready until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
@@ -229,7 +230,7 @@ entry that the reference kept. A query never sees the reference that is
 being inserted, because its slot is not live until all its insertions have
 retired, and a query accepted before the scrub reaches a bank long before
 the first insertion of the new reference does (a slice answers a query
-within 16 cycles, and a scrub takes over 500).
+within 16 cycles, and a scrub takes at least 256).
 
 The scrub starts only after every insertion of the previous reference has
 retired. An insertion that has read its bucket and writes it back later would
@@ -674,7 +675,7 @@ At P = 2 the 16x16 stage takes a stripe row in 64 / P = 32 cycles, so a
 1920x1080 reference takes 30 x 1080 x 32 = 1,036,800 cycles for its
 4,081,474 insertions, 3.94 a cycle. That is 13.6% under the limit of 1.2
 million cycles, and the margin holds the distributor's stalls, the scrub
-(about 600 cycles a reference) and query traffic. A slice receives 0.98
+(256 to about 750 cycles a reference) and query traffic. A slice receives 0.98
 insertions a cycle on average and retires up to two. At P = 1 a reference
 would take 2,073,600 cycles, which misses the limit, and at P = 3 it takes
 30 x 1080 x 22 = 712,800. The first synthesis chose P = 2, whose cell count
