@@ -409,6 +409,7 @@ module hme_hash_pipeline #(
   logic       pair_window_row;
   logic       pair_block16_row;
   logic       pair_skip;
+  logic       pair_row_complete;
   logic       pair_ready;
   logic       pair_go;
   logic       pair_row_done;
@@ -420,8 +421,13 @@ module hme_hash_pipeline #(
         next_need_group = 5'(need_group_of((step + 1) % STEPS));
   end
 
+  // A start beat can cut short the row that the intake is taking, and no
+  // block that reaches that row may be inserted. The pair stage therefore
+  // takes a row only once the intake has all 20 of its beats.
+  assign pair_row_complete = intake_sequence != pair_sequence;
   assign pair_skip = pair_active && !pair_window_row && written_sequence != pair_sequence;
-  assign pair_ready = pair_active && pair_window_row && (written_sequence != pair_sequence || written_group > need_group);
+  assign pair_ready = pair_active && pair_window_row && pair_row_complete
+                    && (written_sequence != pair_sequence || written_group > need_group);
   assign pair_go = pair_ready && advance;
   assign pair_row_done = advance && (pair_skip || (pair_ready && pair_step == 5'(STEPS - 1)));
 
