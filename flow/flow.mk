@@ -103,7 +103,7 @@ LAYOUT_LEFS_hme_top = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t
 
 $(eval $(call level_rules,hme_slice,,slice))
 
-# views of the placed slice for the top, each corner in its own session,
+# views of the routed slice for the top, each corner in its own session,
 # since a session with several corners gives every view the slow corner's
 # clock-to-output
 SLICE_VIEWS = $(hme_slice_DIR)/views/hme_slice.lef $(foreach corner,SS TT FF,$(hme_slice_DIR)/views/hme_slice_$(corner).lib)
@@ -112,7 +112,7 @@ CTS_REPORT_SESSION = $(hme_slice_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1
 
 $(eval $(call level_rules,hme_top,$(SLICE_VIEWS),top))
 
-$(hme_slice_DIR)/stamps/views: $(hme_slice_DIR)/9_place.odb flow/slice_views.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+$(hme_slice_DIR)/stamps/views: $(hme_slice_DIR)/final.odb flow/slice_views.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
 	$(stamp_inputs)
 $(SLICE_VIEWS) &: $(hme_slice_DIR)/stamps/views
 	$(call run_stage,views_SS,$(SLICE_VIEW_SESSION) CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
@@ -133,12 +133,51 @@ $(hme_slice_DIR)/reports/10_cts_func_SS.txt: $(hme_slice_DIR)/stamps/cts_reports
 	$(call run_stage,report_cts_func_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=func CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
 	$(call run_stage,report_cts_mbist_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=mbist CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-images top-synth top-floorplan top-place top-images flow-check
+# slice routing, repaired at the slow and fast corners together
+$(hme_slice_DIR)/stamps/grt: $(hme_slice_DIR)/10_cts.odb flow/global_route.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/11_grt.odb: $(hme_slice_DIR)/stamps/grt
+	$(call run_stage,11_grt,$(hme_slice_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl)
+
+$(hme_slice_DIR)/stamps/route: $(hme_slice_DIR)/11_grt.odb flow/detail_route.tcl $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/12_route.odb: $(hme_slice_DIR)/stamps/route
+	$(call run_stage,12_route,$(hme_slice_OPENROAD) flow/detail_route.tcl)
+
+$(hme_slice_DIR)/stamps/fill: $(hme_slice_DIR)/12_route.odb flow/fill.tcl $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/final.odb: $(hme_slice_DIR)/stamps/fill
+	$(call run_stage,13_fill,$(hme_slice_OPENROAD) flow/fill.tcl)
+
+# The DEF is streamed with the kit's layer map and the cells kept as
+# instances. The SRAMs have no GDS and stay empty cells.
+SLICE_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+$(hme_slice_DIR)/stamps/gds: $(hme_slice_DIR)/final.odb flow/stream_gds.py FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/final.gds: $(hme_slice_DIR)/stamps/gds
+	$(call run_stage,gds,$(KLAYOUT) -zz -rd design=hme_slice -rd def_file=$(hme_slice_DIR)/final.def \
+	  -rd gds_file=$@ -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	  -rd lefs="$(LAYOUT_LEFS_hme_slice)" -rd cell_gds="$(SLICE_CELL_GDS)" -r flow/stream_gds.py)
+
+$(hme_slice_DIR)/stamps/route_reports: $(hme_slice_DIR)/final.odb flow/route_report.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
+	$(stamp_inputs)
+$(hme_slice_DIR)/reports/final_SS.txt: $(hme_slice_DIR)/stamps/route_reports
+	$(call run_stage,report_final_SS,$(hme_slice_ENV) STAGE=final CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
+	$(call run_stage,report_final_FF,$(hme_slice_ENV) STAGE=final CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
+
+$(hme_slice_DIR)/images/route.png: $(hme_slice_DIR)/final.odb flow/layout_image.py
+	$(call run_stage,route_image,mkdir -p $(hme_slice_DIR)/images && \
+	  $(KLAYOUT) -zz -rd layout=$(hme_slice_DIR)/final.def -rd image=$@ -rd size=700 \
+	    -rd layers="OUTLINE M4.OBS M2 M5 M6" -rd lefs="$(LAYOUT_LEFS_hme_slice)" -r flow/layout_image.py)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-route slice-gds slice-images top-synth top-floorplan top-place top-images flow-check
 slice-synth: $(hme_slice_DIR)/synth.v
 slice-floorplan: $(hme_slice_DIR)/4_pdn.odb
 slice-place: $(hme_slice_DIR)/reports/9_place_func.txt
 slice-views: $(SLICE_VIEWS)
 slice-cts: $(hme_slice_DIR)/reports/10_cts_func_SS.txt
+slice-route: $(hme_slice_DIR)/reports/final_SS.txt $(hme_slice_DIR)/images/route.png
+slice-gds: $(hme_slice_DIR)/final.gds
 slice-images: $(hme_slice_DIR)/images/placement.png
 top-synth: $(hme_top_DIR)/synth.v
 top-floorplan: $(hme_top_DIR)/4_pdn.odb

@@ -8,6 +8,16 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
+
+# setup repair at the functional period
+# Every mode holds the test pins by case analysis, so no timed path starts
+# at them. Left in, their 1 ns paths to every scan enable pin and collar
+# select would take all the repair effort.
+if {[info exists setup_repair_margin]} {
+  set_false_path -from [get_ports {test_mode scan_en mbist_en}]
+  repair_timing -setup -setup_margin $setup_repair_margin
+}
+
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 

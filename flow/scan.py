@@ -87,9 +87,12 @@ def swap_flops():
         pins = {name: inst.findITerm(name).getNet() for name in ("CLK", "D", "QN")}
         name = inst.getName()
         location = inst.getLocation()
+        group = inst.getGroup()
         odb.dbInst_destroy(inst)
         flop = odb.dbInst_create(block, twin, name)
         flop.setLocation(*location)
+        if group is not None:
+            group.addInst(flop)
         for pin, net in pins.items():
             if net is not None:
                 flop.findITerm(pin).connect(net)

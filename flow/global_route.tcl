@@ -1,0 +1,71 @@
+source flow/load.tcl
+read_db $out_dir/10_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+source $wire_rc_file
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+file mkdir $out_dir/reports
+
+# global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out_dir/reports/11_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# electrical repair
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/11_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+# setup repair
+# The mode pins hold one value in each mode, so their own paths are kept out
+# of setup repair. The collar bypass that test_mode selects carries data only
+# in shift mode, at ten times the period. Hold repair sees all of them again.
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -setup -from [get_ports {scan_en mbist_en}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 40
+unset_case_analysis [get_ports test_mode]
+
+# hold repair at SS and FF
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/11_grt_congestion_timing.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $out_dir/11_grt.odb
+
+# figures by mode
+proc report_mode {mode} {
+  global out_dir design corners
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc constraints/$design.sdc
+  set_propagated_clock [all_clocks]
+  set report $out_dir/reports/11_grt_$mode.txt
+  set stream [open $report w]
+  puts $stream "mode $mode, global route parasitics, propagated clocks"
+  foreach corner $corners {
+    foreach {check min_max} {setup -max hold -min} {
+      puts $stream "$corner $check wns [format %.1f [sta::worst_slack -corner $corner $min_max]] ps\
+        tns [format %.1f [sta::total_negative_slack -corner $corner $min_max]] ps"
+    }
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+}
+
+foreach mode {func mbist shift} {
+  report_mode $mode
+}
