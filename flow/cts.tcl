@@ -12,16 +12,18 @@ proc late_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# SRAM clock pins leave the tree
-# The tree builder would give the SRAMs a macro tree of their own, far
-# earlier than the registers. They are joined to the register tree below.
+# macro clock pins leave the tree
+# The tree builder would give the macros a tree of their own, far earlier
+# than the registers. They are joined to the register tree below.
 set block [ord::get_db_block]
-set srams {}
+set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [list $bank_master $chain_master]} {
-    set clock_pin [$inst findITerm clk]
-    lappend srams $inst
-    $clock_pin disconnect
+  set master [[$inst getMaster] getName]
+  if {[dict exists $clock_taps $master]} {
+    lappend macros $inst
+    foreach pin [dict get $clock_taps $master pins] {
+      [$inst findITerm $pin] disconnect
+    }
   }
 }
 
@@ -29,10 +31,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock pins of the registers that take an SRAM's read data
-proc read_registers {sram} {
+# clock pins of the registers that take a macro's outputs
+proc read_registers {macro} {
+  global clock_taps
+  set master [get_property [get_cells $macro] ref_name]
   set pins {}
-  foreach pin [get_fanout -from [get_pins $sram/rd_out*] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_pins $macro/[dict get $clock_taps $master outputs]] -endpoints_only -flat] {
     set register [get_cells -of_objects $pin]
     lappend pins {*}[get_pins -of_objects $register -filter "direction == input && is_clock == 1"]
   }
@@ -47,15 +51,17 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Moves an SRAM's clock buffer one level up or down the tree when its lead
+# Moves a macro's clock buffer one level up or down the tree when its lead
 # is off by more than the tolerance, and keeps the better of the two.
 proc retune_tap {name} {
-  global taps sram_clock_lead sram_lead_tolerance
+  global taps sram_lead_tolerance
   set path [dict get $taps $name path]
   set level [dict get $taps $name level]
   set input [dict get $taps $name input]
+  set sram_clock_lead [dict get $taps $name lead]
+  set clock_pin [get_pins $name/[dict get $taps $name pin]]
   set registers [read_registers $name]
-  set lead [expr {[mean_arrival $registers] - [late_arrival [get_pins $name/clk]]}]
+  set lead [expr {[mean_arrival $registers] - [late_arrival $clock_pin]}]
   set next $level
   if {$lead < $sram_clock_lead - $sram_lead_tolerance} {
     set next [expr {min($level + 1, [llength $path] - 1)}]
@@ -66,7 +72,7 @@ proc retune_tap {name} {
     disconnect_pin [get_nets -of_objects $input] $input
     connect_pin [lindex $path $next 0] $input
     estimate_parasitics -placement
-    set moved_lead [expr {[mean_arrival $registers] - [late_arrival [get_pins $name/clk]]}]
+    set moved_lead [expr {[mean_arrival $registers] - [late_arrival $clock_pin]}]
     if {abs($moved_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
       dict set taps $name level $next
       set lead $moved_lead
@@ -79,14 +85,22 @@ proc retune_tap {name} {
   return $lead
 }
 
-# SRAM clock taps
-# Each SRAM gets a buffer at its clock pin, fed from the tree net above its
-# read registers whose arrival puts the pin nearest the lead. The guess from
-# the drivers' arrivals is measured and retuned.
+# macro clock taps
+# Each macro gets a buffer at its clock pins, fed from the tree net above
+# the registers that read it, at the arrival that puts the pins its lead
+# ahead of them. An SRAM leads by a fixed margin, a hardened block by the
+# clock latency inside it, from its own views. The guess from the drivers'
+# arrivals is measured and retuned.
 set taps {}
 set tap_index 0
-foreach inst $srams {
+foreach inst $macros {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set pins [dict get $clock_taps $master pins]
+  set lead $sram_clock_lead
+  if {[info exists block_latency($master)]} {
+    set lead $block_latency($master)
+  }
   set mean [mean_arrival [read_registers $name]]
 
   # tree nets from the registers' most common leaf up to the root
@@ -102,38 +116,48 @@ foreach inst $srams {
       break
     }
     lappend path [list $net [late_arrival $driver]]
-    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input && is_clock == 1"]
+    if {![llength $input]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
     if {[llength $input] != 1} {
       break
     }
     set net [get_full_name [get_nets -of_objects $input]]
   }
   set level 0
-  set wanted [expr {$mean - $sram_clock_lead - $sram_buffer_delay}]
+  set wanted [expr {$mean - $lead - $sram_buffer_delay}]
   while {$level < [llength $path] - 1 && [lindex $path $level 1] > $wanted} {
     incr level
   }
 
   # insert_buffer crashes when it has to make up the buffer's name
-  connect_pin [lindex $path $level 0] [get_pins $name/clk]
+  set clock_pins {}
+  foreach pin $pins {
+    lappend clock_pins [get_pins $name/$pin]
+    connect_pin [lindex $path $level 0] [get_pins $name/$pin]
+  }
   estimate_parasitics -placement
-  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
   set location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yCenter] / 1000.0}]]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] -location $location \
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pins -location $location \
     -buffer_name sram_clock_buffer_$tap_index -net_name sram_clock_$tap_index
   incr tap_index
-  set buffer_output [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
+  set buffer_output [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] -filter "direction == output"]
   set buffer_input [get_pins -of_objects [get_cells -of_objects $buffer_output] -filter "direction == input"]
-  dict set taps $name [dict create path $path level $level input $buffer_input]
+  dict set taps $name [dict create path $path level $level input $buffer_input lead $lead pin [lindex $pins 0]]
   retune_tap $name
 }
 
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
-# scan_en switches only in shift mode, at a tenth of the flow's clock, so
-# its fanout tree is kept out of setup repair at the functional period
-set_false_path -setup -from [get_ports scan_en]
+# The mode pins hold one value in each mode, so their own paths are kept out
+# of setup repair, as at global route: scan_en switches only in shift mode,
+# at a tenth of the flow's clock, and mbist_en only between modes. The collar
+# bypass that test_mode selects carries data only in shift mode.
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -setup -from [get_ports {scan_en mbist_en}]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -142,11 +166,12 @@ estimate_parasitics -placement
 foreach name [dict keys $taps] {
   set lead [retune_tap $name]
   set net [lindex [dict get $taps $name path] [dict get $taps $name level] 0]
-  puts "sram $name: fed from $net, [format %.0f $lead] ps ahead of its read registers"
+  puts "macro $name: fed from $net, [format %.0f $lead] ps ahead of its read registers"
 }
 report_clock_skew
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
@@ -154,8 +179,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 foreach name [dict keys $taps] {
-  set lead [expr {[mean_arrival [read_registers $name]] - [late_arrival [get_pins $name/clk]]}]
-  puts "sram $name: [format %.0f $lead] ps ahead after repair"
+  set clock_pin [get_pins $name/[dict get $taps $name pin]]
+  set lead [expr {[mean_arrival [read_registers $name]] - [late_arrival $clock_pin]}]
+  puts "macro $name: [format %.0f $lead] ps ahead after repair, [dict get $taps $name lead] wanted"
 }
 
 write_db $out_dir/10_cts.odb

@@ -35,9 +35,34 @@ if {[llength [$block getRegions]]} {
     }
     puts "fences: $joined repair cells joined"
   }
+
+  # Repair places buffers along the wire, often over a slice and beyond the
+  # legaliser's reach, so each fenced cell is first moved into its fence.
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst isFixed]} {
+          continue
+        }
+        set cell [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$cell getDX])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$cell getDY])}]
+        $inst setLocation $x $y
+      }
+    }
+  }
 }
 
-detailed_placement
+# The channel between the line buffers fills first, and its overflow has to
+# travel the length of a buffer pair to the arm above, so the top legalises
+# with a wider reach.
+if {[llength [$block getRegions]]} {
+  detailed_placement -max_displacement {2000 400}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -106,9 +106,8 @@ $(eval $(call level_rules,hme_slice,,slice))
 # views of the routed slice for the top, each corner in its own session,
 # since a session with several corners gives every view the slow corner's
 # clock-to-output
-SLICE_VIEWS = $(hme_slice_DIR)/views/hme_slice.lef $(foreach corner,SS TT FF,$(hme_slice_DIR)/views/hme_slice_$(corner).lib)
+SLICE_VIEWS = $(hme_slice_DIR)/views/hme_slice.lef $(hme_slice_DIR)/views/hme_slice_latency.tcl $(foreach corner,SS TT FF,$(hme_slice_DIR)/views/hme_slice_$(corner).lib)
 SLICE_VIEW_SESSION = $(hme_slice_ENV) SIGNOFF_MODE=view
-CTS_REPORT_SESSION = $(hme_slice_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1
 
 $(eval $(call level_rules,hme_top,$(SLICE_VIEWS),top))
 
@@ -119,58 +118,66 @@ $(SLICE_VIEWS) &: $(hme_slice_DIR)/stamps/views
 	$(call run_stage,views_TT,$(SLICE_VIEW_SESSION) CORNERS=TT $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
 	$(call run_stage,views_FF,$(SLICE_VIEW_SESSION) CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
 
-# slice clock tree, repaired at the slow and fast corners together
-$(hme_slice_DIR)/stamps/cts: $(hme_slice_DIR)/9_place.odb flow/cts.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/10_cts.odb: $(hme_slice_DIR)/stamps/cts
-	$(call run_stage,10_cts,$(hme_slice_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl)
+# clock tree, routing, fill and GDS of a level, repaired at the slow and fast
+# corners together and reported one corner a session
+define route_rules
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/9_place.odb flow/cts.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/10_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$(call run_stage,10_cts,$$($(1)_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl)
 
-$(hme_slice_DIR)/stamps/cts_reports: $(hme_slice_DIR)/10_cts.odb flow/report.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/reports/10_cts_func_SS.txt: $(hme_slice_DIR)/stamps/cts_reports
-	$(call run_stage,report_cts_func_SS,$(CTS_REPORT_SESSION) SIGNOFF_MODE=func CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
-	$(call run_stage,report_cts_mbist_SS,$(CTS_REPORT_SESSION) SIGNOFF_MODE=mbist CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
-	$(call run_stage,report_cts_func_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=func CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
-	$(call run_stage,report_cts_mbist_FF,$(CTS_REPORT_SESSION) SIGNOFF_MODE=mbist CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+$$($(1)_DIR)/stamps/cts_reports: $$($(1)_DIR)/10_cts.odb flow/report.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/reports/10_cts_func_SS.txt: $$($(1)_DIR)/stamps/cts_reports
+	$$(call run_stage,report_cts_func_SS,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cts_func_FF,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cts_mbist_SS,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=mbist CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cts_mbist_FF,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=mbist CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cts_shift_SS,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=shift CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
+	$$(call run_stage,report_cts_shift_FF,$$($(1)_ENV) STAGE=10_cts CLOCK_TREE_BUILT=1 SIGNOFF_MODE=shift CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report.tcl)
 
-# slice routing, repaired at the slow and fast corners together
-$(hme_slice_DIR)/stamps/grt: $(hme_slice_DIR)/10_cts.odb flow/global_route.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/11_grt.odb: $(hme_slice_DIR)/stamps/grt
-	$(call run_stage,11_grt,$(hme_slice_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl)
+$$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/10_cts.odb flow/global_route.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/11_grt.odb: $$($(1)_DIR)/stamps/grt
+	$$(call run_stage,11_grt,$$($(1)_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl)
 
-$(hme_slice_DIR)/stamps/route: $(hme_slice_DIR)/11_grt.odb flow/detail_route.tcl $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/12_route.odb: $(hme_slice_DIR)/stamps/route
-	$(call run_stage,12_route,$(hme_slice_OPENROAD) flow/detail_route.tcl)
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/11_grt.odb flow/detail_route.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/12_route.odb: $$($(1)_DIR)/stamps/route
+	$$(call run_stage,12_route,$$($(1)_OPENROAD) flow/detail_route.tcl)
 
-$(hme_slice_DIR)/stamps/fill: $(hme_slice_DIR)/12_route.odb flow/fill.tcl $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/final.odb: $(hme_slice_DIR)/stamps/fill
-	$(call run_stage,13_fill,$(hme_slice_OPENROAD) flow/fill.tcl)
+$$($(1)_DIR)/stamps/fill: $$($(1)_DIR)/12_route.odb flow/fill.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/fill
+	$$(call run_stage,13_fill,$$($(1)_OPENROAD) flow/fill.tcl)
+
+$$($(1)_DIR)/stamps/gds: $$($(1)_DIR)/final.odb flow/stream_gds.py $(2) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds
+	$$(call run_stage,gds,$(KLAYOUT) -zz -rd design=$(1) -rd def_file=$$($(1)_DIR)/final.def \
+	  -rd gds_file=$$@ -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty='fake.*' \
+	  -rd lefs="$$(LAYOUT_LEFS_$(1))" -rd cell_gds="$(CELL_GDS) $(2)" -r flow/stream_gds.py)
+
+$$($(1)_DIR)/stamps/route_reports: $$($(1)_DIR)/final.odb flow/route_report.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp_inputs)
+$$($(1)_DIR)/reports/final_SS.txt: $$($(1)_DIR)/stamps/route_reports
+	$$(call run_stage,report_final_SS,$$($(1)_ENV) STAGE=final CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
+	$$(call run_stage,report_final_FF,$$($(1)_ENV) STAGE=final CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
+
+$$($(1)_DIR)/images/route.png: $$($(1)_DIR)/final.odb flow/layout_image.py
+	$$(call run_stage,route_image,mkdir -p $$($(1)_DIR)/images && \
+	  $(KLAYOUT) -zz -rd layout=$$($(1)_DIR)/final.def -rd image=$$@ -rd size=700 \
+	    -rd layers="OUTLINE M4.OBS M2 M5 M6" -rd lefs="$$(LAYOUT_LEFS_$(1))" -r flow/layout_image.py)
+endef
 
 # The DEF is streamed with the kit's layer map and the cells kept as
 # instances. The SRAMs have no GDS and stay empty cells.
-SLICE_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
-$(hme_slice_DIR)/stamps/gds: $(hme_slice_DIR)/final.odb flow/stream_gds.py FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/final.gds: $(hme_slice_DIR)/stamps/gds
-	$(call run_stage,gds,$(KLAYOUT) -zz -rd design=hme_slice -rd def_file=$(hme_slice_DIR)/final.def \
-	  -rd gds_file=$@ -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
-	  -rd lefs="$(LAYOUT_LEFS_hme_slice)" -rd cell_gds="$(SLICE_CELL_GDS)" -r flow/stream_gds.py)
+CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 
-$(hme_slice_DIR)/stamps/route_reports: $(hme_slice_DIR)/final.odb flow/route_report.tcl constraints/hme_slice.sdc $(hme_slice_SETTINGS) FORCE
-	$(stamp_inputs)
-$(hme_slice_DIR)/reports/final_SS.txt: $(hme_slice_DIR)/stamps/route_reports
-	$(call run_stage,report_final_SS,$(hme_slice_ENV) STAGE=final CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
-	$(call run_stage,report_final_FF,$(hme_slice_ENV) STAGE=final CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/route_report.tcl)
+$(eval $(call route_rules,hme_slice,))
+$(eval $(call route_rules,hme_top,$(hme_slice_DIR)/final.gds))
 
-$(hme_slice_DIR)/images/route.png: $(hme_slice_DIR)/final.odb flow/layout_image.py
-	$(call run_stage,route_image,mkdir -p $(hme_slice_DIR)/images && \
-	  $(KLAYOUT) -zz -rd layout=$(hme_slice_DIR)/final.def -rd image=$@ -rd size=700 \
-	    -rd layers="OUTLINE M4.OBS M2 M5 M6" -rd lefs="$(LAYOUT_LEFS_hme_slice)" -r flow/layout_image.py)
-
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-route slice-gds slice-images top-synth top-floorplan top-place top-images flow-check
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-route slice-gds slice-images top-synth top-floorplan top-place top-images top-cts top-route top-gds flow-check
 slice-synth: $(hme_slice_DIR)/synth.v
 slice-floorplan: $(hme_slice_DIR)/4_pdn.odb
 slice-place: $(hme_slice_DIR)/reports/9_place_func.txt
@@ -183,6 +190,9 @@ top-synth: $(hme_top_DIR)/synth.v
 top-floorplan: $(hme_top_DIR)/4_pdn.odb
 top-place: $(hme_top_DIR)/reports/9_place_func.txt
 top-images: $(hme_top_DIR)/images/placement.png
+top-cts: $(hme_top_DIR)/reports/10_cts_func_SS.txt
+top-route: $(hme_top_DIR)/reports/final_SS.txt $(hme_top_DIR)/images/route.png
+top-gds: $(hme_top_DIR)/final.gds
 
 # The check runs on the placed slice, then on a copy with one bank turned
 # R90, which it must reject.

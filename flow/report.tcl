@@ -10,6 +10,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 if {[info exists clock_layer]} {
   set_wire_rc -clock -layer $clock_layer
 }
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set mode $::env(SIGNOFF_MODE)

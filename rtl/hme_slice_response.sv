@@ -42,6 +42,7 @@ module hme_slice_response
   logic [2:0][2:0]                 stage_bank;
   logic [2:0][TAG_BITS-1:0]        stage_tag;
   logic [2:0]                      stage_size;
+  logic [BANKS-1:0]                stage_bank_select;
   logic [2:0][SLOTS-1:0]           stage_live;
   logic [WAYS-1:0]                 selected_hit;
   logic [127:0]                    selected_word;
@@ -83,11 +84,14 @@ module hme_slice_response
     logic [2:0] position;
     data = '0;
     position = '0;
+    // every part-select index is a constant. Yosys writes a variable one out as a select with a negative
+    // base, and Verilator simulates that select wrongly in the netlist that sign-off checks.
     for (int index = 0; index < 2*WAYS; index++) begin
-      if (hits[index]) begin
-        data[position*CANDIDATE_BITS +: CANDIDATE_BITS] = candidates[index*CANDIDATE_BITS +: CANDIDATE_BITS];
-        position = position + 3'd1;
+      for (int place = 0; place <= index; place++) begin
+        if (hits[index] && position == 3'(place))
+          data[place*CANDIDATE_BITS +: CANDIDATE_BITS] = candidates[index*CANDIDATE_BITS +: CANDIDATE_BITS];
       end
+      position = position + 3'(hits[index]);
     end
     result.id = id;
     result.count = position;
@@ -122,9 +126,22 @@ module hme_slice_response
     end
   end
 
+  // The bank of the way-hit stage, one-hot, so that the word select is one
+  // AND-OR level (the slice's worst path ran through a decoded select).
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++)
+      stage_bank_select[bank] <= stage_bank[1] == 3'(bank);
+  end
+
   // bank word of the query
-  assign selected_hit = bank_hit[stage_bank[2]];
-  assign selected_word = bank_word[stage_bank[2]];
+  always_comb begin
+    selected_hit = '0;
+    selected_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      selected_hit = selected_hit | (bank_hit[bank] & {WAYS{stage_bank_select[bank]}});
+      selected_word = selected_word | (bank_word[bank] & {128{stage_bank_select[bank]}});
+    end
+  end
   assign selected_candidates = candidates_of(selected_word);
   assign selected_link = selected_word[LINK_LSB +: NODE_BITS];
 
@@ -211,12 +228,13 @@ module hme_slice_response
       rsp_valid <= output_valid;
   end
 
+  // The response registers load every cycle, so that output_valid, which
+  // waits on the link compare, drives no enable. The top reads them only
+  // with rsp_valid.
   always_ff @(posedge clk) begin
-    if (output_valid) begin
-      rsp_id <= output_response.id;
-      rsp_count <= output_response.count;
-      rsp_data <= output_response.data;
-    end
+    rsp_id <= output_response.id;
+    rsp_count <= output_response.count;
+    rsp_data <= output_response.data;
   end
 
 endmodule

@@ -39,6 +39,7 @@ set scan_exclude {}
 
 # placement
 set place_density 0.55
+set setup_repair_margin 20
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
@@ -47,6 +48,9 @@ set min_clock_layer M4
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_taps [dict create \
+  fakeram_256x128 {pins clk outputs rd_out*} \
+  fakeram_256x64 {pins clk outputs rd_out*}]
 set sram_clock_lead 60
 set sram_lead_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_R

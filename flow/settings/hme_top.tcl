@@ -69,3 +69,23 @@ set setup_repair_margin 20
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# clock tree
+set clock_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_taps [dict create \
+  fakeregfile_128x64 {pins {rclk wclk} outputs rdata_out*} \
+  hme_slice {pins clk outputs rsp_*}]
+set sram_clock_lead 60
+set sram_lead_tolerance 15
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_buffer_delay 20
+set setup_margin 0
+set hold_margin 15
+
+# the slice's clock latency, which its views stage measures
+set latency_file $::env(OUT_DIR)/../hme_slice/views/hme_slice_latency.tcl
+if {[file exists $latency_file]} {
+  source $latency_file
+}
