@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $clock_taps $master]} {
     lappend macros $inst
+    set first [lindex [dict get $clock_taps $master pins] 0]
+    set original_net([$inst getName]) [get_nets -of_objects [get_pins [$inst getName]/$first]]
     foreach pin [dict get $clock_taps $master pins] {
       [$inst findITerm $pin] disconnect
     }
@@ -116,6 +118,10 @@ foreach inst $macros {
       break
     }
     lappend path [list $net [late_arrival $driver]]
+    # a gated macro stays behind its own gate
+    if {[get_full_name [get_nets $net]] eq [get_full_name $original_net($name)]} {
+      break
+    }
     set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input && is_clock == 1"]
     if {![llength $input]} {
       set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
@@ -145,7 +151,8 @@ foreach inst $macros {
   incr tap_index
   set buffer_output [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] -filter "direction == output"]
   set buffer_input [get_pins -of_objects [get_cells -of_objects $buffer_output] -filter "direction == input"]
-  dict set taps $name [dict create path $path level $level input $buffer_input lead $lead pin [lindex $pins 0]]
+  dict set taps $name [dict create path $path level $level input $buffer_input lead $lead pin [lindex $pins 0] \
+    block [info exists block_latency($master)]]
   retune_tap $name
 }
 
@@ -168,6 +175,45 @@ foreach name [dict keys $taps] {
   set net [lindex [dict get $taps $name path] [dict get $taps $name level] 0]
   puts "macro $name: fed from $net, [format %.0f $lead] ps ahead of its read registers"
 }
+# hardened blocks
+# A block's registers arrive its own latency after its clock pin, which can
+# be later than the top's registers on the same gate. Those registers are
+# then delayed by buffers at the root of their tree until the lead is met.
+set delay_index 0
+foreach name [dict keys $taps] {
+  if {![dict get $taps $name block]} {
+    continue
+  }
+  set wanted [dict get $taps $name lead]
+  set clock_pin [get_pins $name/[dict get $taps $name pin]]
+  set tap_input [get_full_name [dict get $taps $name input]]
+  set registers [read_registers $name]
+  for {set step 0} {$step < $block_delay_steps} {incr step} {
+    set lead [expr {[mean_arrival $registers] - [late_arrival $clock_pin]}]
+    if {$lead >= $wanted - $sram_lead_tolerance} {
+      break
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $original_net($name) -filter "direction == input"] {
+      if {[get_full_name $pin] ne $tap_input} {
+        lappend loads $pin
+      }
+    }
+    set driver [get_pins -of_objects $original_net($name) -filter "direction == output"]
+    set box [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]]
+    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    insert_buffer -buffer_cell $block_delay_buffer -load_pins $loads -location $location \
+      -buffer_name block_clock_delay_$delay_index -net_name block_clock_delay_$delay_index
+    incr delay_index
+    estimate_parasitics -placement
+  }
+  puts "block $name: registers [format %.0f $lead] ps after its clock pin, $wanted wanted, $step delay buffers"
+}
+if {$delay_index} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20

@@ -39,13 +39,6 @@ if {[llength $unconstrained]} {
   error "[llength $unconstrained] constraint problems, first: [lindex $unconstrained 0]"
 }
 
-# With fences the placement runs without timing: its buffers would join no
-# fence, and its trial repair stops on RSZ-2008 there. The fences and the
-# repair stage take its place.
-if {[llength [[ord::get_db_block] getRegions]]} {
-  global_placement -density $place_density
-} else {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -timing_driven -density $place_density
 
 write_db $out_dir/6_gplace.odb

@@ -32,26 +32,6 @@ set control_pin_prefixes {clk rst_n s_axil_ test_mode scan_ mbist_en}
 set data_pin_edge west
 set control_pin_edge south
 
-# fences
-# Each fence takes the cells whose names start with its prefixes, the
-# longest prefix deciding, and then the unnamed cells, each joining the
-# fence that most of its neighbours are in. Nets wider than fence_fanout
-# are not followed.
-set fence_west {u_stream_input. u_query_router. u_response_merge. port_rst_reg}
-set fence_west_boundary {g_boundary[0]. g_boundary[2].}
-set fence_hub {u_distributor. u_clock_root.}
-set fence_east_boundary {g_boundary[1]. g_boundary[3].}
-set fence_pixel {u_hash_pipeline.u_pixel_row.}
-set fence_east {u_hash_pipeline.u_block16_hash.g_ u_hash_pipeline.u_block16_hash.entry_}
-set fence_south {u_control. u_reset_sync. u_run_control. u_slot_control.}
-set fence_north {u_hash_pipeline.}
-set fence_fanout 40
-set west_fence_length 150.0
-set boundary_fence_length 65.0
-set hub_fence_depth 50.0
-set pixel_fence_height 60.0
-set south_fence_height 36.0
-
 # power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
@@ -89,3 +69,5 @@ set latency_file $::env(OUT_DIR)/../hme_slice/views/hme_slice_latency.tcl
 if {[file exists $latency_file]} {
   source $latency_file
 }
+set block_delay_buffer BUFx4_ASAP7_75t_R
+set block_delay_steps 20
