@@ -200,7 +200,7 @@ foreach name [dict keys $taps] {
       }
     }
     set driver [get_pins -of_objects $original_net($name) -filter "direction == output"]
-    set box [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
     set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
     insert_buffer -buffer_cell $block_delay_buffer -load_pins $loads -location $location \
       -buffer_name block_clock_delay_$delay_index -net_name block_clock_delay_$delay_index

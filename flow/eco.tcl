@@ -2,6 +2,8 @@ source flow/load.tcl
 read_db $out_dir/13_fill.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
+# scan flops came in by swap, and only repair sizes them
+unset_dont_use {SDFH*}
 source $wire_rc_file
 file mkdir $out_dir/reports
 
@@ -45,6 +47,9 @@ remove_fillers
 set instances_before [instance_states]
 set nets_before [net_terms]
 global_route -start_incremental
+
+# slew and load on the routed wires
+repair_design -slew_margin 10 -cap_margin 10
 
 # setup at SS, then hold at SS and FF
 # As at global route, the static mode pins and the collar bypass, which
