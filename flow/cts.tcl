@@ -5,6 +5,8 @@ source $wire_rc_file
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
+# scan flops came in by swap, and only repair sizes them
+unset_dont_use {SDFH*}
 
 proc late_arrival {pin} {
   sta::worst_slack -max
@@ -200,8 +202,9 @@ foreach name [dict keys $taps] {
       }
     }
     set driver [get_pins -of_objects $original_net($name) -filter "direction == output"]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     insert_buffer -buffer_cell $block_delay_buffer -load_pins $loads -location $location \
       -buffer_name block_clock_delay_$delay_index -net_name block_clock_delay_$delay_index
     incr delay_index

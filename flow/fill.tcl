@@ -7,4 +7,6 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose
 global_connect
 
-write_db $out_dir/13_fill.odb
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v

@@ -148,14 +148,8 @@ $$($(1)_DIR)/12_route.odb: $$($(1)_DIR)/stamps/route
 
 $$($(1)_DIR)/stamps/fill: $$($(1)_DIR)/12_route.odb flow/fill.tcl $$($(1)_SETTINGS) FORCE
 	$$(stamp_inputs)
-$$($(1)_DIR)/13_fill.odb: $$($(1)_DIR)/stamps/fill
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/fill
 	$$(call run_stage,13_fill,$$($(1)_OPENROAD) flow/fill.tcl)
-
-# last repair on the routed wires, both corners together
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/13_fill.odb flow/eco.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
-	$$(stamp_inputs)
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/eco
-	$$(call run_stage,14_eco,$$($(1)_ENV) CORNERS="SS FF" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl)
 
 $$($(1)_DIR)/stamps/gds: $$($(1)_DIR)/final.odb flow/stream_gds.py $(2) FORCE
 	$$(stamp_inputs)

@@ -6,6 +6,8 @@ source $wire_rc_file
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
+# scan flops came in by swap, and only repair sizes them
+unset_dont_use {SDFH*}
 set_propagated_clock [all_clocks]
 file mkdir $out_dir/reports
 
@@ -18,7 +20,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # electrical repair
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/11_grt_congestion_design.rpt

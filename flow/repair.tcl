@@ -4,6 +4,8 @@ read_sdc constraints/$design.sdc
 source $wire_rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
+# scan flops came in by swap, and only repair sizes them
+unset_dont_use {SDFH*}
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

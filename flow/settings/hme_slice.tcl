@@ -55,5 +55,6 @@ set sram_clock_lead 60
 set sram_lead_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 set sram_buffer_delay 20
-set setup_margin 0
+# the routed wires cost about 35 ps against global routing's estimate
+set setup_margin 25
 set hold_margin 15
