@@ -663,7 +663,10 @@ wide.
 Slices route signals on M1 to M6 and have their supply pins on M6. The top
 routes signals on M1 to M7 and has its power mesh on M8 and M9, joined to the
 slices' M6 pins. The static IR-drop limit of 3% is shared out as 1% inside a
-slice and 2% at the top.
+slice and 2% at the top. The top is fed from bumps on a 50 um grid centred
+on the die, VDD and VSS alternating like a chessboard, each bump landing on
+the nearest M9 strap of its rail at its height. The IR check uses those 64
+points as the supply's feed points.
 
 Sizes and margins
 -----------------

@@ -221,7 +221,9 @@ report_clock_skew
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists hold_repair] || $hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

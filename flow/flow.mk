@@ -207,3 +207,8 @@ flow-check: $(hme_slice_DIR)/9_place.odb
 	fi
 	grep -q "FAIL  macro orientation" $(hme_slice_DIR)/checks/turned_macro.log
 	@echo "check_floorplan rejects a bank turned R90"
+
+# bump feed points of the top for the IR check, a committed file
+.PHONY: feed-points
+feed-points: $(hme_top_DIR)/4_pdn.odb flow/feed_points.py
+	$(hme_top_PYTHON) flow/feed_points.py signoff/hme_top.feed.toml 50

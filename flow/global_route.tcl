@@ -36,7 +36,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 40
 unset_case_analysis [get_ports test_mode]
 
 # hold repair at SS and FF
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+if {![info exists hold_repair] || $hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/11_grt_congestion_timing.rpt

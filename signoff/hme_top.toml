@@ -1,4 +1,4 @@
-include = "signoff/hme_top.limits.toml"
+include = ["signoff/hme_top.limits.toml", "signoff/hme_top.feed.toml"]
 design = "designs/hme_top.json"
 patience = 4
 

@@ -63,6 +63,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_R
 set sram_buffer_delay 20
 set setup_margin 0
 set hold_margin 15
+# Hold repair after the top's tree found 3,658 endpoints, up to -896 ps on
+# scan enables, and had not finished a pass in 40 minutes, so the top is
+# routed without it until its tree is balanced.
+set hold_repair 0
 
 # the slice's clock latency, which its views stage measures
 set latency_file $::env(OUT_DIR)/../hme_slice/views/hme_slice_latency.tcl
