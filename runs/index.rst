@@ -79,3 +79,33 @@ views with a 10% derate, so they are estimates.
      - not routed
      - 792 clock buffers, 1,296 hold buffers
      - r06_slice_cts.rst
+   * - r07
+     - hme_slice
+     - whole sign-off run
+     - -39.8 (sign-off)
+     -
+     -
+     - 0
+     - 0
+     - SIGNOFF FAIL, 9 checks failing
+     - r07_slice_first_signoff.rst
+   * - r08
+     - hme_top
+     - detailed placement
+     - -35.2
+     - -0.08
+     - +33.5
+     - not routed
+     - not routed
+     - 47,926 cells placed, 403.9 x 397.4 um core
+     - r08_top_place.rst
+   * - r09
+     - hme_slice
+     - routed and filled
+     - +0.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 39,808 cells placed, 56.0% utilization, 60 slew misses
+     - r09_slice_route.rst

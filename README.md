@@ -11,7 +11,10 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![top placement](runs/images/top_placement_small.png)
+![top placement, run r08](runs/images/top_r08_placement.png)
+
+The top after detailed placement (run r08): the four slices around the
+cross-shaped spine, the line buffers in the vertical arm.
 
 The design is **not signed off**. The figures below are from the runs named
 beside them, and runs/ holds their records.
@@ -20,19 +23,25 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice -25 ps, top -721 ps after placement (ideal clocks) | r03, r04 |
-| hold at FF | 8 ps uncertainty | not run after routing | |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,133 = 1,113,990 | bench test=workload |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +0.5 ps routed (flow's extraction); top -35.2 ps after placement (ideal clocks) | r09, r08 |
+| hold at FF | 8 ps uncertainty | slice +9.1 ps routed; top not routed | r09 |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 185,534 after synthesis (P = 2) | r02 |
-| slice outline | near-square, 52% starting utilization | 182.7 x 183.6 um, 56.1% after placement | r03 |
+| cells | about 112,000 as placed | 207,158 (top 47,926, slice 39,808 x 4), a miss | r08, r09 |
+| slice outline | near-square, 52% starting utilization | 182.3 x 183.6 um core, 56.0% after placement | r09 |
 | channels between slices | at most 12 um | 12 um | r04 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 8 chains, 0.1% spread | r03 |
-| SLVT share | at most 25% | 0% | r03 |
-| static IR drop | 3% in all (1% slice, 2% top) | not run | |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 892 to 893 flops (r07's database), top 2,442 to 2,443 (a trial top database) | `make check-scan-slice`, `check-scan-top` |
+| SLVT share | at most 25% | 0% (slice and top) | r08, r09 |
+| slew | Liberty's limit, 320 ps at SS | slice 60 pins over, up to 412 ps, a miss | r09 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice: see the sign-off record; top not run | r07 |
 | idle power | at most 15% of full load | not run | |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL; top not run | r07 |
+
+Figures from the flow rest on typical-only SRAM views with a 10% derate,
+and are estimates. The cell count misses the estimate by 85% with
+POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more cells);
+the design is neither padded nor cut to meet it.
 
 ## Building and testing
 
