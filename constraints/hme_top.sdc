@@ -57,7 +57,11 @@ switch $mode {
 }
 
 # boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driving cell, because the model
+# would count it into every arc.
+if {$mode ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

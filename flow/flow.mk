@@ -177,6 +177,17 @@ CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_
 $(eval $(call route_rules,hme_slice,))
 $(eval $(call route_rules,hme_top,$(hme_slice_DIR)/final.gds))
 
+.PHONY: top-views
+# the top's own views for the chip team, each corner in its own session
+TOP_VIEWS = $(hme_top_DIR)/views/hme_top.lef $(foreach corner,SS TT FF,$(hme_top_DIR)/views/hme_top_$(corner).lib)
+$(hme_top_DIR)/stamps/views: $(hme_top_DIR)/final.odb flow/slice_views.tcl constraints/hme_top.sdc $(hme_top_SETTINGS) FORCE
+	$(stamp_inputs)
+$(TOP_VIEWS) &: $(hme_top_DIR)/stamps/views
+	$(call run_stage,views_SS,$(hme_top_ENV) SIGNOFF_MODE=view CORNERS=SS $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+	$(call run_stage,views_TT,$(hme_top_ENV) SIGNOFF_MODE=view CORNERS=TT $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+	$(call run_stage,views_FF,$(hme_top_ENV) SIGNOFF_MODE=view CORNERS=FF $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/slice_views.tcl)
+top-views: $(TOP_VIEWS)
+
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-route slice-gds slice-images top-synth top-floorplan top-place top-images top-cts top-route top-gds flow-check
 slice-synth: $(hme_slice_DIR)/synth.v
 slice-floorplan: $(hme_slice_DIR)/4_pdn.odb
