@@ -109,3 +109,23 @@ views with a 10% derate, so they are estimates.
      - 0
      - 39,808 cells placed, 56.0% utilization, 60 slew misses
      - r09_slice_route.rst
+   * - r10
+     - hme_slice
+     - whole sign-off run
+     - -35.9 (sign-off)
+     - -0.82
+     - +8.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL, 6 checks failing, 61.8 mW
+     - r10_slice_signoff.rst
+   * - r11
+     - hme_top
+     - clock tree
+     - -265.5
+     - -166.2
+     - -290.0 (FF)
+     - not routed
+     - not routed
+     - hold not repaired, clock insertion 690 to 1,350 ps
+     - r11_top_cts.rst
