@@ -165,6 +165,17 @@ module hme_tb;
   int answers_required;
   int answered_queries;
 
+  // bucket layout: the reference held in each place (bank entries 0 to 2,
+  // then node entries 0 to 2), or -1
+  localparam int PLACES = 6;
+  int layout_owner [BUCKETS][PLACES];
+  int layout_slot [BUCKETS][PLACES];
+  bit layout_linked [BUCKETS];
+  int layout_nodes [4];
+  bit layout_known [4];
+  int layout_epoch;
+  int orders_checked;
+
   function automatic void fail(string reason);
     if (!failed)
       $display("BENCH FAIL %s (cycle %0d, test %s)", reason, cycle, test);
@@ -390,6 +401,105 @@ module hme_tb;
     end
   endfunction
 
+  // layout
+
+  function automatic void layout_clear(int layout_for);
+    foreach (layout_owner[bucket, place]) begin
+      layout_owner[bucket][place] = -1;
+      layout_slot[bucket][place] = -1;
+    end
+    foreach (layout_linked[bucket])
+      layout_linked[bucket] = 0;
+    layout_nodes = '{default: 0};
+    layout_known = '{default: 1};
+    layout_epoch = layout_for;
+  endfunction
+
+  // The scrub of the reference's slot, then one entry in every bucket that it
+  // reached. Which buckets win the last free nodes of a slice is not fixed,
+  // so a slice that runs short is no longer followed.
+  function automatic void layout_reference(reference_frame frame);
+    int demand [4] = '{default: 0};
+    if (layout_epoch != frame.epoch)
+      layout_clear(frame.epoch);
+
+    // scrub
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      bit node_empty = 1;
+      for (int place = 0; place < PLACES; place++)
+        if (layout_slot[bucket][place] == frame.slot) begin
+          layout_owner[bucket][place] = -1;
+          layout_slot[bucket][place] = -1;
+        end
+      for (int place = 3; place < PLACES; place++)
+        node_empty &= layout_owner[bucket][place] < 0;
+      if (layout_linked[bucket] && node_empty) begin
+        layout_linked[bucket] = 0;
+        layout_nodes[key_slice(bucket)]--;
+      end
+    end
+
+    // node demand
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (frame.codes[bucket].size() != 0 && !layout_linked[bucket] && layout_owner[bucket][0] >= 0 &&
+          layout_owner[bucket][1] >= 0 && layout_owner[bucket][2] >= 0)
+        demand[key_slice(bucket)]++;
+    for (int slice = 0; slice < 4; slice++)
+      if (layout_nodes[slice] + demand[slice] > NODES_PER_SLICE)
+        layout_known[slice] = 0;
+
+    // insertion
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      int slice = key_slice(bucket);
+      int chosen = -1;
+      if (frame.codes[bucket].size() == 0 || !layout_known[slice])
+        continue;
+      for (int place = 0; place < PLACES && chosen < 0; place++)
+        if (layout_owner[bucket][place] < 0 && (place < 3 || layout_linked[bucket]))
+          chosen = place;
+      if (chosen < 0 && !layout_linked[bucket]) begin
+        chosen = 3;
+        layout_linked[bucket] = 1;
+        layout_nodes[slice]++;
+      end
+      if (chosen < 0)
+        layout_known[slice] = 0;
+      else begin
+        layout_owner[bucket][chosen] = frame.index;
+        layout_slot[bucket][chosen] = frame.slot;
+      end
+    end
+  endfunction
+
+  // candidates leave in the order of their places, bank entries first
+  function automatic bit placed_in_order(query_record query, int owners [CANDIDATES], output string message);
+    int bucket = key_bucket(query.key);
+    int previous = -1;
+    message = "";
+    if (query.epoch != layout_epoch || !layout_known[key_slice(query.key)])
+      return 1;
+    for (int index = 0; index < query.count; index++) begin
+      int found = -1;
+      for (int place = 0; place < PLACES; place++)
+        if (layout_owner[bucket][place] == owners[index])
+          found = place;
+
+      // an entry since scrubbed or replaced leaves the order open
+      if (found < 0)
+        return 1;
+      if (found <= previous) begin
+        message = $sformatf("%0s query %08h sent at cycle %0d: candidate %0d (reference %0d) is held in place %0d, before the previous candidate's place %0d",
+                            query.size ? "16x16" : "8x8", query.key, query.transfer, index, owners[index], found,
+                            previous);
+        return 0;
+      end
+      previous = found;
+    end
+    if (query.count > 1)
+      orders_checked++;
+    return 1;
+  endfunction
+
   // the reference whose entries a query may see in a slot, or null
   function automatic reference_frame occupant(int slot, longint transfer, int query_epoch);
     reference_frame found = null;
@@ -427,6 +537,7 @@ module hme_tb;
   // 0 passes, 1 waits for a slot to be known, 2 fails
   function automatic int check_response(query_record query, output string message);
     bit [3:0] seen = 0;
+    int owners [CANDIDATES];
     message = "";
     foreach (references[index]) begin
       reference_frame frame = references[index];
@@ -469,6 +580,7 @@ module hme_tb;
         return 2;
       end
       candidates_checked++;
+      owners[index] = frame.index;
       if (frame.is_flat(x, y, query.size)) begin
         message = {where, ": flat block returned"};
         return 2;
@@ -479,6 +591,8 @@ module hme_tb;
         return 2;
       end
     end
+    if (!placed_in_order(query, owners, message))
+      return 2;
     foreach (references[index]) begin
       reference_frame frame = references[index];
       if (!must_answer(frame, query))
@@ -811,6 +925,7 @@ module hme_tb;
     if (status[15:12] != used)
       fail($sformatf("STATUS %08h: live slots %b, expected %b", status, status[15:12], used));
     frame.slot = slot;
+    layout_reference(frame);
 
     // at most two older entries in a bucket leave an empty one, and from the
     // fourth reference on each bucket reached takes at most one node
@@ -1342,8 +1457,11 @@ module hme_tb;
     reference_frame fresh;
     reference_frame shortened;
     reference_frame following;
+    reference_frame content;
+    reference_frame ages [$];
     reference_frame pool [$];
     int buckets [$];
+    int reached [$];
     bit had_node [BUCKETS];
     int kept [4];
     int replaced;
@@ -1475,6 +1593,42 @@ module hme_tb;
     census_after(copies, shortened, following);
     check_counters("cut reference and the one after it");
     query_all_positions(shortened);
+
+    // Flat rounds 0 to 2 empty the table. One content then goes into rounds 3
+    // and 6 to 9, with flat rounds between. In every bucket that it reaches,
+    // round 6 lands in entry 1 behind round 3, and round 7 takes entry 0 once
+    // round 3's slot is scrubbed. Round 9 finds entries of ages 1, 0 and 2 in
+    // more full buckets than a slice has nodes, so its last allocations race
+    // with replacements.
+    clear_counters();
+    content = random_reference(64, 32);
+    for (int round = 0; round < 10; round++) begin
+      reference_frame next;
+      if (round == 3 || round >= 6) begin
+        next = new_reference(64, 32);
+        next.copy_pixels(content);
+        if (round >= 7)
+          ages.push_back(next);
+      end else begin
+        next = new_reference(16, 16);
+        for (int y = 0; y < 16; y++)
+          for (int x = 0; x < 16; x++)
+            next.set_pixel(x, y, byte'(round));
+        next.fill_padding();
+      end
+      run_reference(next);
+    end
+    check_counters("eighth reference on full buckets out of age order");
+    content.build();
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (content.codes[bucket].size() != 0)
+        reached.push_back(bucket);
+    census(ages, reached);
+    foreach (reached[index])
+      foreach (ages[number])
+        if (hits(reached[index], ages[number]) != 1)
+          fail($sformatf("bucket %04h holds %0d entries of reference %0d", reached[index],
+                         hits(reached[index], ages[number]), ages[number].index));
   endtask
 
   task automatic test_content();
@@ -1560,6 +1714,8 @@ module hme_tb;
     reference_frame odd;
     reference_frame sparse;
     reference_frame again;
+    reference_frame chain [$];
+    int buckets [$];
 
     power_up();
     set_enable(1);
@@ -1621,6 +1777,35 @@ module hme_tb;
     expect_single(again, 0, 8, 0, "bottom left 8x8 block after three flat references");
     expect_single(again, 8, 8, 0, "bottom right 8x8 block after three flat references");
     expect_single(again, 0, 0, 1, "16x16 block after three flat references");
+
+    // The sparse keys in seven more references, the second of them flat. The
+    // sixth finds each bank word full without an entry of its slot and takes
+    // a node, and the seventh, in the slot after it, reads that node.
+    clear_counters();
+    chain.delete();
+    for (int round = 0; round < 7; round++) begin
+      reference_frame next = new_reference(16, 16);
+      if (round == 1) begin
+        for (int y = 0; y < 16; y++)
+          for (int x = 0; x < 16; x++)
+            next.set_pixel(x, y, 8'h77);
+        next.fill_padding();
+      end else
+        next.copy_pixels(sparse);
+      run_reference(next);
+      if (round >= 3)
+        chain.push_back(next);
+    end
+    check_counters("sparse keys through a node");
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (sparse.codes[bucket].size() != 0)
+        buckets.push_back(bucket);
+    census(chain, buckets);
+    foreach (buckets[index])
+      foreach (chain[number])
+        if (hits(buckets[index], chain[number]) != 1)
+          fail($sformatf("bucket %04h holds %0d entries of reference %0d", buckets[index],
+                         hits(buckets[index], chain[number]), chain[number].index));
   endtask
 
   task automatic test_backpressure();
@@ -1979,6 +2164,7 @@ module hme_tb;
   task automatic test_mbist();
     reference_frame earlier;
     reference_frame after;
+    reference_frame second;
     logic [31:0] status;
     logic [31:0] fail0;
     logic [31:0] fail1;
@@ -1988,14 +2174,14 @@ module hme_tb;
     int written_before;
     int shift_edges = 0;
 
-    if (!$value$plusargs("bist_fault=%s", fault))
+    if (!$value$plusargs("bist_fault=%s", fault) && !$value$plusargs("bist_bridge=%s", fault))
       fault = "";
     if (fault == "all")
       expected = (64'd1 << MACROS) - 1;
     else if (fault == "")
       expected = 0;
     else if (!$value$plusargs("expect_fail=%h", expected))
-      fail("+bist_fault names a subset but +expect_fail gives no macro mask");
+      fail("+bist_fault or +bist_bridge names a subset but +expect_fail gives no macro mask");
 
     power_up();
 
@@ -2066,6 +2252,14 @@ module hme_tb;
     run_reference(after);
     check_counters("first reference after MBIST");
     query_all_positions(after);
+
+    // the same content in the next slot lands after it in every bucket
+    second = new_reference(64, 32);
+    second.copy_pixels(after);
+    run_reference(second);
+    check_counters("second reference after MBIST");
+    query_all_positions(second);
+
     for (int index = 0; index < 200; index++)
       query_random_position(earlier);
     wait_queries();
@@ -2081,6 +2275,7 @@ module hme_tb;
     case (test)
       "workload": watchdog_cycles = 150000;
       "content": watchdog_cycles = 90000;
+      "references": watchdog_cycles = 90000;
       default: watchdog_cycles = 60000;
     endcase
     failed = 0;
@@ -2098,6 +2293,8 @@ module hme_tb;
     answered_queries = 0;
     candidates_checked = 0;
     answers_required = 0;
+    orders_checked = 0;
+    layout_clear(0);
     census_count = 0;
     axil_busy = 0;
     last_axil_edge = 0;
@@ -2130,8 +2327,8 @@ module hme_tb;
       fail($sformatf("%0d responses never checked", deferred.size()));
     if (cand_valid)
       fail("response without an outstanding query at the end");
-    $display("%0d queries answered, %0d candidates checked, %0d answers required, %0d cycles", answered_queries,
-             candidates_checked, answers_required, cycle);
+    $display("%0d queries answered, %0d candidates checked, %0d answers required, %0d orders checked, %0d cycles",
+             answered_queries, candidates_checked, answers_required, orders_checked, cycle);
     $display("BENCH PASS");
     $finish;
   end

@@ -9,23 +9,30 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
   reg [127:0] stuck_mask;
-  reg [7:0] stuck_addr;
+  reg [127:0] bridge_mask;
+  reg [7:0] fault_addr;
 
+  // a bridged bit reads as the AND of itself and the bit above it
   initial begin
     stuck_mask = 128'd0;
-    stuck_addr = 8'd0;
-    if (hme_fault_plusarg::selected($sformatf("%m"))) begin
+    bridge_mask = 128'd0;
+    if (hme_fault_plusarg::selected($sformatf("%m")))
       stuck_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 128)] = 1'b1;
-      stuck_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 256);
-    end
+    else if (hme_fault_plusarg::bridged($sformatf("%m")))
+      bridge_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 127)] = 1'b1;
+    fault_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 256);
   end
+
+  function [127:0] faulty(input [127:0] word);
+    faulty = (word | stuck_mask) & ~(bridge_mask & ~(word >> 1));
+  endfunction
 
   // the read returns the old word on a write cycle and is undefined without ce_in
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= (addr_in == stuck_addr) ? (mem[addr_in] | stuck_mask) : mem[addr_in];
+      rd_out <= (addr_in == fault_addr) ? faulty(mem[addr_in]) : mem[addr_in];
     end else begin
       rd_out <= {128{1'bx}};
     end

@@ -12,16 +12,23 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
   reg [63:0] stuck_mask;
-  reg [6:0] stuck_addr;
+  reg [63:0] bridge_mask;
+  reg [6:0] fault_addr;
 
+  // a bridged bit reads as the AND of itself and the bit above it
   initial begin
     stuck_mask = 64'd0;
-    stuck_addr = 7'd0;
-    if (hme_fault_plusarg::selected($sformatf("%m"))) begin
+    bridge_mask = 64'd0;
+    if (hme_fault_plusarg::selected($sformatf("%m")))
       stuck_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 64)] = 1'b1;
-      stuck_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 128);
-    end
+    else if (hme_fault_plusarg::bridged($sformatf("%m")))
+      bridge_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 63)] = 1'b1;
+    fault_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 128);
   end
+
+  function [63:0] faulty(input [63:0] word);
+    faulty = (word | stuck_mask) & ~(bridge_mask & ~(word >> 1));
+  endfunction
 
   always @(posedge wclk) begin
     if (wen_in)
@@ -31,7 +38,7 @@ module fakeregfile_128x64 (
   // a read of the word being written returns the old word
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= (raddr_in == stuck_addr) ? (mem[raddr_in] | stuck_mask) : mem[raddr_in];
+      rdata_out <= (raddr_in == fault_addr) ? faulty(mem[raddr_in]) : mem[raddr_in];
     else
       rdata_out <= {64{1'bx}};
   end
