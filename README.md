@@ -49,10 +49,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the testbench through `signoff run
---only lock,design,bench` at both levels, the slice flow through global
-placement, `signoff run --early` at both levels and the floorplan check. It
-prints a closing line `N passed, N failed`.
+It runs the reference model's tests, the testbench with coverage and
+mutants through `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, the slice flow through placement with the floorplan check and
+its bad input, `signoff run --early` at both levels, and the four-state
+reset check with its bad input. It prints a closing line `N passed, N
+failed`.
 
 Other targets:
 
@@ -60,7 +62,10 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the bucket update protocol (needs rumur) |
 | `make slice-place`, `make top-place` | a level through detailed placement |
-| `make signoff` | every level through the whole sign-off run |
+| `make slice-gds`, `make top-gds` | a level through routing, fill and GDS |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF and a resolved SDC a mode for each level, in build/handoff |
+| `make check-reset-x`, `check-scan-slice`, `check-scan-top` | own checks: no unknown control output after reset (Icarus), a pattern flushed through every scan chain |
 
 Build products go to `build/`.
 
@@ -68,8 +73,8 @@ Build products go to `build/`.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also uses Yosys (with read_slang),
-OpenROAD, Verilator, KLayout, Python 3 with pytest and numpy, rumur for
-`make model`, and the ASAP7 platform of OpenROAD-flow-scripts in
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest and numpy,
+rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
