@@ -48,9 +48,21 @@ boundary registers, now delayed by about 200 ps, into the response merge
 (-255 ps). The worst hold paths are scan shift links into the delayed
 boundary registers and the AXI4-Lite read data between the two clocks.
 
+Global routing of this tree did not converge. It had run 50 extra
+iterations to remove overflow and then began to drop the clock nets'
+non-default rules, 66 minutes in with 8 threads, when it was stopped. The
+log prints no overflow figure before the end, so the congested layers and
+places are not known. The top logic fills the arms (7,893 um2 of cells in
+about 19,600 um2 of spine), the 20 um horizontal arm carries the stream,
+query, candidate and response wires between the west edge and the crossing,
+and above the slices only M7 is free for the top, so the arms are the
+likely place. The top therefore has no routed database or GDS yet.
+
 What the next run needs, from these paths: a trunk from the south clock pin
 to the crossing and a tree below the root gates that is balanced across
 clk and axil_clk, the gated AXI4-Lite clock made a combinational generated
 clock as the manual describes, scan outputs gated by test_mode at both
 levels so that they carry no func path, and the boundary balance moved
-from the response merge's side. Hold repair then follows.
+from the response merge's side. Hold repair then follows. For routing, a
+global route of the placed top on its own, with the congestion map read
+before any setting is changed.
