@@ -59,16 +59,17 @@ and above the slices only M7 is free for the top, so the arms are the
 likely place. The top therefore has no routed database or GDS yet.
 
 A global route of the same tree with five iterations and congestion
-allowed then finished in 10 minutes and located it. Overflow was 11,042
+allowed then finished in 10 minutes and shows where it lies. Overflow was 11,042
 (M2 5,731, M3 2,646, M4 1,885, M5 197, M6 583, M7 none), while M7 was 2.2%
 used and the whole 18.5%. Of that overflow 8,248 lies on grid cells of
 zero capacity, all within 50 um of the crossing on the east side, where
 the nets of the slices' data pins (the response data of slices 1 and 3
 among them) meet the slice outlines. The slices' abstracts block M1 to M6
 up to their edges, and their pins stand 0.192 um apart, so the cells at the
-pins have no room to leave them. The cure lies in the slice's pins and
-abstract (a wider pin pitch over two layers, or an abstract that leaves a
-pin escape margin), not in the router's settings.
+pins have little room to leave them. That points at the slice's pins and
+abstract (a wider pin pitch over two layers, or an abstract that leaves
+room at the pins) rather than at the router's settings; it has not been
+tried.
 
 What the next run needs, from these paths: a trunk from the south clock pin
 to the crossing and a tree below the root gates that is balanced across
