@@ -3,6 +3,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include checks/checks.mk
+include checks/layout.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -54,7 +55,7 @@ signoff-top: top-gds top-route feed-points
 
 # the project's own checks beside the sign-off command
 OWN_CHECKS = check-reset-x check-reset-x-bad check-scan-slice check-scan-top check-scan-bad \
-  check-flat-timing check-flat-timing-bad check-idle-power check-figures check-figures-bad
+  check-flat-timing check-flat-timing-bad check-idle-power check-idle-power-bad check-figures check-figures-bad
 
 # every level from a clean checkout to GDS, the sign-off command on each, the
 # own checks and the hand-off views; a failing step does not stop the rest,
