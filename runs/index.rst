@@ -129,3 +129,13 @@ views with a 10% derate, so they are estimates.
      - not routed
      - hold not repaired, clock insertion 690 to 1,350 ps
      - r11_top_cts.rst
+   * - r12
+     - hme_slice
+     - whole sign-off run
+     - +0.49 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL, gatesim, rtl and electrical failing, 61.8 mW
+     - r12_slice_signoff.rst

@@ -23,8 +23,8 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +0.5 ps routed (flow's extraction); top -35.2 ps after placement (ideal clocks) | r09, r08 |
-| hold at FF | 8 ps uncertainty | slice +9.1 ps routed; top -290 ps after its tree, not repaired | r09, r11 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +0.49 ps routed (sign-off); top -35.2 ps after placement (ideal clocks), -265.5 ps after its tree | r12, r08, r11 |
+| hold at FF | 8 ps uncertainty | slice +9.1 ps routed (sign-off); top -290 ps after its tree, not repaired | r12, r11 |
 | flat timing | setup and hold in every mode across both levels | not run on final databases; -413.4 ps setup and -290.0 ps hold on the top's tree | `check-flat-timing` dry run |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
@@ -34,10 +34,10 @@ beside them, and runs/ holds their records.
 | channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 30.7 um, a miss | r04, `check-figures` on r08 |
 | scan | 8 chains a slice, 4 at the top, within 10% | slice 892 to 893 flops (r07's database), top 2,442 to 2,443 (a trial top database) | `make check-scan-slice`, `check-scan-top` |
 | SLVT share | at most 25% | 0% (slice and top) | r08, r09 |
-| slew | Liberty's limit, 320 ps at SS | slice 60 pins over, up to 412 ps, a miss | r09 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice: see the sign-off record; top not run | r07 |
+| slew | Liberty's limit, 320 ps at SS | slice 60 pins over, up to 412 ps, a miss | r12 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice within its 1% (sign-off ir passes); top not run | r12 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL; top not run | r07 |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL (gatesim, rtl, electrical); top not routed, not run | r12, r11 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. The cell count misses the estimate by 85% with
