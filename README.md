@@ -40,7 +40,9 @@ beside them, and runs/ holds their records.
 | sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL (gatesim, rtl, electrical); top not routed, not run | r12, r11 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
-and are estimates. The cell count misses the estimate by 85% with
+and are estimates. Every miss stands in signoff/pending with its figure. RTL
+freeze has not been declared: the rtl and gatesim misses of r12 may still
+call for RTL changes. The cell count misses the estimate by 85% with
 POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more cells);
 the design is neither padded nor cut to meet it.
 
