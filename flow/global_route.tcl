@@ -79,7 +79,13 @@ if {![info exists hold_repair] || $hold_repair} {
 reroute timing
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit has no antenna diode cell (GRT-0246), so repair_antennas can only
+# report. On a level routed with congestion left it also dropped the global
+# routes, and the estimate after it stopped the top's r21 stage (EST-0005):
+# such a level skips it, and detailed routing's antenna check reports.
+if {![info exists grt_allow_congestion] || !$grt_allow_congestion} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 
