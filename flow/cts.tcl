@@ -207,7 +207,16 @@ proc balance_below {net offset round} {
       set count [expr {int(round($short / $balance_delay))}]
     }
     if {$count > 0} {
-      balance_chain $net $count
+      # Below a clock gate, the chain goes ahead of the gate, so that the
+      # gate takes the clock as late as its registers allow and its enable
+      # keeps the time: the hash pipeline's output gate, chained below, took
+      # the clock 490 ps before the register that drives its enable (r22).
+      set gate_input {}
+      if {[info exists clock_balance_quantile] && [string match ICG* [clock_driver_master [get_nets $net]]]} {
+        set gate [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        set gate_input [get_pins -of_objects $gate -filter "name == CLK"]
+      }
+      balance_chain $net $count $gate_input
       set offset [expr {$offset + $count * $balance_delay}]
       incr balance_added $count
     }
@@ -255,6 +264,73 @@ proc balance_protect {} {
   set balance_protected {}
   foreach inst $macros {
     protect_above $original_net([$inst getName])
+  }
+}
+
+# block gates up the tree
+# The tree builder hangs every clock gate at a leaf. There the slices' root
+# gates took the clock at 493 to 561 ps, the slices' pins at 717 to 853 ps
+# and the registers inside them 362 ps later, up to 290 ps after the top's
+# registers (r22): every path out of a slice lost that much setup, and the
+# top's registers that drive a slice, delayed to it, as much hold against
+# the rest. A gate that clocks a hardened block moves up the buffers above
+# it to the latest net that lets the block's registers meet the arrival
+# that the top's registers are balanced to below; the block's tap can then
+# still move later within the gate's branch.
+proc clock_quantile {quantile} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && $net ne "NULL"} {
+      lappend arrivals [late_arrival $pin]
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+}
+if {[array exists block_latency] && [info exists clock_balance_quantile]} {
+  set register_target [clock_quantile $clock_balance_quantile]
+  foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![info exists block_latency($master)] || ![string match ICG* [clock_driver_master $original_net($name)]]} {
+      continue
+    }
+    set gate [get_cells -of_objects [get_pins -of_objects $original_net($name) -filter "direction == output"]]
+    set gate_input [get_pins -of_objects $gate -filter "name == CLK"]
+    set gate_output [get_pins -of_objects $gate -filter "name == GCLK"]
+    set before [late_arrival $gate_input]
+    set gate_delay [expr {[late_arrival $gate_output] - $before}]
+    set wanted [expr {$register_target - $block_latency($master) - $block_tap_delay - $gate_delay}]
+    # up through plain buffers only, never past another gate or an inverter
+    set net [get_nets -of_objects $gate_input]
+    set choice [get_full_name $net]
+    while {1} {
+      set master_above [clock_driver_master $net]
+      if {![string match BUF* $master_above]} {
+        break
+      }
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[late_arrival $driver] <= $wanted} {
+        set choice [get_full_name $net]
+        break
+      }
+      set up [clock_parent $net]
+      if {$up eq "" || ![string match BUF* [clock_driver_master $up]]} {
+        set choice [get_full_name $net]
+        break
+      }
+      set choice [get_full_name $up]
+      set net $up
+    }
+    if {$choice ne [get_full_name [get_nets -of_objects $gate_input]]} {
+      disconnect_pin [get_nets -of_objects $gate_input] $gate_input
+      connect_pin [get_nets $choice] $gate_input
+      estimate_parasitics -placement
+    }
+    puts "block gate [get_full_name $gate]: clock from $choice, [format %.0f $before] ps before,\
+      [format %.0f [late_arrival $gate_input]] ps after, [format %.0f $wanted] wanted for registers at\
+      [format %.0f $register_target] ps"
   }
 }
 

@@ -103,6 +103,9 @@ if {[file exists $latency_file]} {
   source $latency_file
 }
 set block_delay_buffer BUFx4_ASAP7_75t_R
+# the tap buffer's delay to a slice's clock pin, 132 ps in r22, with which
+# the tree stage chooses where the slice's root gate takes the clock
+set block_tap_delay 130
 set block_delay_steps 20
 # Without the tree builder's balancing, the registers behind the hash
 # pipeline's gates, which then sat behind the hash root gate, arrived at 750
