@@ -589,8 +589,18 @@ treats every gated branch on its own. The gated branches are then the
 latest and the free registers the earliest, at about 330 ps at SS. After the
 tree every branch that ends earlier than the arrival of 97% of the registers
 gets a chain of buffers at the highest tree net whose whole branch is early,
-so one chain serves a whole branch. Three rounds leave the registers within
-about 50 ps of each other. The port budgets count from their mean arrival.
+so one chain serves a whole branch. Where that net is a clock gate's output,
+the chain goes ahead of the gate instead, so that the gate takes the clock
+as late as its registers allow and its enable keeps its time. Three rounds
+leave the registers within about 50 ps of each other. The port budgets count
+from their mean arrival.
+
+The tree builder hangs every clock gate at a leaf of the tree. A slice's
+root gate there would put the slice's registers, one slice latency behind
+the gate, up to about 290 ps after the top's (run r22). Before the balancing,
+each slice's root gate therefore moves up the buffers above it to the
+latest tree net that lets the slice's registers meet the arrival of the
+top's.
 
 Each slice's clock pin and each line buffer's clock pins are tapped from the
 tree above their registers, so that they lead them: a slice by its own

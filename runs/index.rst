@@ -229,3 +229,23 @@ views with a 10% derate, so they are estimates.
      - not routed
      - 966 chain buffers, registers 863-924 ps
      - r21_top_first_pass.rst
+   * - r22
+     - hme_top
+     - frozen RTL, global routing; detailed routing started
+     - -193.9 at global route (-23.1 placed)
+     - -96.0
+     - -382.2 (SS), not repaired
+     - 622
+     - see r22
+     - 49,970 cells placed, 614 chain buffers
+     - r22_top_frozen_rtl.rst
+   * - r23
+     - hme_top
+     - slices' root gates lifted, global routing
+     - -278.1 at global route (-142.2 after the tree)
+     - -165.3
+     - -122.6 (SS, after the tree), not repaired
+     - 735
+     - not routed
+     - 464 chain buffers, registers 892-945 ps
+     - r23_top_gate_lift.rst
