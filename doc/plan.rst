@@ -799,5 +799,5 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that moved the hash pipeline's gates onto
-``clk`` (see Clocks). A later RTL change needs a reason from a timing or
+``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
 sign-off report, a review case or a failing test, and its commit names it.

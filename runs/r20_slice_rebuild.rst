@@ -44,3 +44,26 @@ lock, size, design, structure, equiv, lvs, crossings, bench (15 of 15) and
 placement; the load from the top's runs stretched crossings and bench to
 about two hours. The rest of the checks, rtl among them, had not reported
 when the session ended, so this run gives no verdict and wrote no figures.
+
+Whole sign-off run, again
+-------------------------
+
+In the next session the same command was run again on this database. It
+first failed grid: 1,588 supply pins of the tree's cells were on no net,
+because global_connect in the fill stage skips a cell held do-not-touch
+(ODB-0383), and the tree and repair stages hold the tree's cells. The fill
+stage now lifts the hold for the connection; the final database then had
+no unconnected supply pin, and the GDS and the timing views came out the
+same as before. The run was stopped and started again on the new final
+database, beside the top's runs, and took 3 hours 45 minutes at ``-j 4``.
+
+Verdict: SIGNOFF OPEN, 26 checks passed (lock, size, structure, design,
+crossings, lvs, equiv, placement, grid, bench, parasitics, electrical,
+slack, corners, coverage, macros, routing, exceptions, constrained, clocks,
+sdc, power, gatesim, ir, drc, mutants), and rtl open with its pending row:
+949 of 7,753 registers' next states differ from the RTL, 941 RTL registers
+having no partner in the netlist. That is the count of r14's whole run on a
+different database; the figures went to runs/signoff.csv (setup +7.2 ps,
+hold +8.1 ps, 61.93 mW). Six mutants survive (listed by the run's mutants
+check), and coverage leaves 35 of 441 points out with the reasons in the
+configuration.

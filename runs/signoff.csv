@@ -2,15 +2,15 @@ name,figure,value
 hme_slice,bench_mbist_cycles,5146
 hme_slice,bench_query_latency,9
 hme_slice,bench_stripe_cycles,37131
-hme_slice,cell_area_um2,6466.86
+hme_slice,cell_area_um2,6467.25
 hme_slice,core_area_um2,33471
 hme_slice,die_area_um2,35070.4
 hme_slice,excepted_endpoints,0
 hme_slice,exceptions,9
-hme_slice,hold_slack_ns,0.005563
+hme_slice,hold_slack_ns,0.008053
 hme_slice,period_ns,1
-hme_slice,power_mw,61.9323
-hme_slice,setup_slack_ns,-2.2e-05
+hme_slice,power_mw,61.9302
+hme_slice,setup_slack_ns,0.007168
 hme_slice,synth_cells,34466
 hme_slice,timed_endpoints,47038
-hme_slice,wire_length_um,443412
+hme_slice,wire_length_um,443407

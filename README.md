@@ -11,10 +11,10 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![top placement, run r19](runs/images/top_r19_placement.png)
+![top placement, run r22](runs/images/top_r22_placement.png)
 
-The top after detailed placement (run r19): the four slices around the
-cross-shaped spine, the line buffers in the vertical arm.
+The top after detailed placement (run r22, frozen RTL): the four slices
+around the cross-shaped spine, the line buffers in the vertical arm.
 
 The design is **not signed off**. The figures below are from the runs named
 beside them, and runs/ holds their records.
@@ -23,8 +23,8 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20); top -39.8 ps after placement (ideal clocks), -126.6 ps after its tree and -223.3 ps at global route (r21) | r20, r21 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -94.0 ps after its tree (r17), not repaired | r20, r17 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20); top on the frozen RTL -23.1 ps after placement (ideal clocks, r22), -142.2 ps after its tree and -278.1 ps at global route (r23), repair taking only the worst endpoint | r20, r22, r23 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -88.1 ps after its tree on 1,640 endpoints (r23, one corner loaded), not repaired | r20, r23 |
 | flat timing | setup and hold in every mode across both levels | not run on final databases; -413.4 ps setup and -290.0 ps hold on the r11 tree | `check-flat-timing` dry run |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
@@ -37,20 +37,26 @@ beside them, and runs/ holds their records.
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top not routed | r18 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir); top not run | r14 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
-| sign-off | SIGNOFF PASS at every level | slice: last whole verdict SIGNOFF FAIL (r14); the whole run on r20 passed lock, size, design, structure, equiv, lvs, crossings, bench and placement before it was cut off; top not routed, not run | r14, r20, r21 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r20's database, 26 checks passed and rtl open (949 of 7,753 registers unpaired in the whole run); top not routed, not run | r20, r23 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
+One item is held open against the sign-off command itself (a pending row
+whose reason starts with 'tool:'): in the slice's whole run the rtl check
+leaves 949 of 7,753 registers unpaired, the same count on two different
+databases (r14, r20), while the same check run alone on r20's final
+database (`signoff run signoff/hme_slice.toml --only rtl`) passes. That run
+alone, with gatesim and equiv from the whole run, stands in for it.
+
 RTL freeze is declared at the commit that moves the hash pipeline's inner
-clock gates onto the ungated clock (the commit that adds this paragraph).
+clock gates onto the ungated clock (commit bab2f50).
 From then on an RTL change needs a reason from a report, a review or a
 failing test. That change came from the tree of r21, where every gate behind
 the hash root gate got a full tree of its own, so the top's registers sat
 about 900 ps deep at SS and the 5% derate counted on most of it. The bench
 passes all 15 runs with it and synthesis shows no clock gate behind another,
-but it has not been through layout yet: the top's figures above are from the
-RTL before it. The reset net was taken off the root gates' enable after the
+and the top's figures above from r22 on are from the frozen RTL. The reset net was taken off the root gates' enable after the
 tree of r17 failed it by 364 ps. The cell count misses the estimate by 104%
 with POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more
 cells); the design is neither padded nor cut to meet it.
