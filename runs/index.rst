@@ -231,12 +231,12 @@ views with a 10% derate, so they are estimates.
      - r21_top_first_pass.rst
    * - r22
      - hme_top
-     - frozen RTL, global routing; detailed routing started
+     - frozen RTL, global routing; detailed routing stopped at 166 violations
      - -193.9 at global route (-23.1 placed)
      - -96.0
      - -382.2 (SS), not repaired
      - 622
-     - see r22
+     - 166 after 15 iterations, stopped
      - 49,970 cells placed, 614 chain buffers
      - r22_top_frozen_rtl.rst
    * - r23
@@ -249,3 +249,13 @@ views with a 10% derate, so they are estimates.
      - not routed
      - 464 chain buffers, registers 892-945 ps
      - r23_top_gate_lift.rst
+   * - r24
+     - hme_top
+     - tree, repair of every endpoint; stopped
+     - -302.9 before repair
+     -
+     -
+     - not routed
+     - not routed
+     - no progress row after 45 minutes
+     - r24_top_tree_repair.rst

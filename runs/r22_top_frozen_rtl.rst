@@ -48,5 +48,8 @@ the forwarded clock, whose latency the two-corner session takes from the
 slow corner (931 ps at FF), so they are not sign-off's figures.
 
 Detailed routing started on this database: 33,036 violations after the
-first pass, 9,282, 8,020, 2,140, 1,429, 974, 638, 582, 525 and 506 after
-the ninth iteration. The record of r23 says how it ended.
+first pass, then 9,282, 8,020, 2,140, 1,429, 974, 638, 582, 525, 506, 326,
+222, 203, 180, 178 and 166 after the fifteenth iteration. The last
+iterations took 30 to 50 minutes each for a few violations, and the run was
+stopped after 3 hours 30 minutes, with the tree of r23 to follow. No routed
+database was written.
