@@ -699,7 +699,7 @@ facing the vertical arm. The four copies are placed R0 (north-west), MY
 (north-east), MX (south-west) and R180 (south-east), so every copy's pins
 face the spine.
 
-The spine is a cross. The horizontal arm, 32 um high, holds the
+The spine is a cross. The horizontal arm, 40 um high, holds the
 west-edge port registers, the query router and the response merge west of the
 crossing, and the insertion queues and boundary registers of the east slices
 east of it. The vertical arm, 48 um wide, holds the hash pipeline and
@@ -718,7 +718,12 @@ the cells in the arms leave the lower layers room. That top still
 overflowed, now along the whole vertical arm, where the hash pipeline runs
 between the line buffers in 13 um (run r13), so the vertical arm was widened
 from 30 to 48 um. Global routing then left 1,806 overflows, all at the east
-slices' response pins (run r15).
+slices' response pins (run r15), and still 622 to 735 on the frozen RTL
+(runs r22 and r23), in the first 20 um of the arm east of the crossing. The
+two east slices bring 580 data pins into that stretch, and every one of
+their wires turns west there. A quick global route of the placed top
+overflowed on 412 edges at 32 um and on none at 40 um (run r26), so the
+arm is 40 um high.
 
 Slices route signals on M1 to M6 and have their supply pins on M6. The top
 routes signals on M1 to M7 and has its power mesh on M8 and M9, joined to the
@@ -792,7 +797,7 @@ Area
 A slice holds 8 x 1,404.5 + 2 x 702.2 = 12,640 um2 of macros. With about
 6,000 um2 of standard cells after placement, a square outline at 52%
 starting utilization is about 183 um on a side. The top is set by the four
-slices and the spine arms, 32 um and 48 um wide, and holds about 7,800 um2
+slices and the spine arms, 40 um and 48 um wide, and holds about 7,800 um2
 of its own cells in the arms.
 
 RTL freeze

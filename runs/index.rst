@@ -259,3 +259,23 @@ views with a 10% derate, so they are estimates.
      - not routed
      - no progress row after 45 minutes
      - r24_top_tree_repair.rst
+   * - r25
+     - hme_slice
+     - GDS and views, rebuilt on a new machine
+     - +7.2 (extracted)
+     - 0
+     - +23.2 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - same figures as r20, 2 hours 15 minutes
+     - r25_slice_new_machine.rst
+   * - r26
+     - hme_top
+     - arm 32 um against 40 um; 40 um to global routing
+     - -210.6 at global route (-13.8 placed)
+     - -110.2
+     - -144.8 (SS), -160.3 (FF), not repaired
+     - 412 at 32 um (placement), 0 at 40 um
+     - not routed
+     - 50,074 cells placed, tree-stage slice views
+     - r26_top_arm_height.rst

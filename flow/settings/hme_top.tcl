@@ -18,7 +18,10 @@ set core_margin 2.16
 set slice_master hme_slice
 set slice_orients {R0 MY MX R180}
 set slice_channel 12.0
-set horizontal_arm 32.0
+# At 32 um a quick global route of the placed top overflowed on 412 grid
+# edges, all in the first 20 um of the arm east of the crossing, where the
+# east slices' data pins meet it; at 40 um it overflowed on none (r26).
+set horizontal_arm 40.0
 set vertical_arm 48.0
 set regfile_master fakeregfile_128x64
 set macro_halo 1.5
