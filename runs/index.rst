@@ -279,3 +279,13 @@ views with a 10% derate, so they are estimates.
      - not routed
      - 50,074 cells placed, tree-stage slice views
      - r26_top_arm_height.rst
+   * - r27
+     - hme_top
+     - 40 um arm from synthesis, global routing
+     - -174.9 at global route, one corner (-40.8 placed)
+     - -114.2
+     - -126.9 (FF), -142.1 (SS), not repaired
+     - 0 first route, 1 after repair
+     - not routed
+     - 49,874 cells placed, 323 chain buffers
+     - r27_top_arm40.rst

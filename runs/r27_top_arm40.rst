@@ -1,0 +1,82 @@
+r27: top with the 40 um arm, from synthesis on the routed slice's views
+======================================================================
+
+The top was built by the Makefile from synthesis, with the horizontal arm
+at 40 um (r26) and the views of r25's routed slice, at 8 threads. Synthesis
+to detailed placement took 8 minutes, the tree stage 35 and global routing
+25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r23 (32 um arm)
+     - r27
+   * - cells placed
+     - 49,970 (r22)
+     - 49,874 (9,810 flops), 84.8% of the core with the macros
+   * - setup after placement (SS, ideal clocks)
+     - -23.1 ps (r22)
+     - -40.8 ps, TNS -8.17 ns (mbist -29.4 ps)
+   * - slices' root gates
+     - 295-349 ps
+     - 317-380 ps, for registers at 906 ps
+   * - registers after balancing
+     - 892-945 ps, 464 chain buffers
+     - 909-980 ps (5% to 95%: 913 to 940 ps), 323 chain buffers
+   * - slices' lead over their read registers (362.2 wanted)
+     - 349-361 ps
+     - 344-375 ps, 9 delay buffers on slice 2's send registers
+   * - setup after the tree's repair (two corners)
+     - -146.0 ps
+     - -139.0 ps, 1,506 endpoints
+   * - func after the tree, SS alone: setup, hold
+     - -142.2 ps, -122.6 ps
+     - -146.5 ps (TNS -53.9 ns), -126.4 ps
+   * - func after the tree, FF alone: hold
+     - -88.1 ps
+     - -102.1 ps (TNS -27.8 ns)
+   * - overflow, first route and after the last repair
+     - 554, 735
+     - 0, 1 (x 256-264 um, y 216-224 um)
+   * - setup after global-route repair (two corners)
+     - -266.8 ps
+     - -174.9 ps, 1,708 endpoints
+   * - func at global route, SS alone: setup, hold
+     - -278.1 ps (two corners)
+     - -174.9 ps (TNS -114.2 ns), -142.1 ps (TNS -23.9 ns)
+   * - func at global route, FF alone: setup, hold
+     - +64.3 ps (two corners)
+     - +62.6 ps, -126.9 ps (TNS -39.7 ns)
+
+The one-corner figures at global route come from a session that loads the
+stage's database with one corner and routes it globally again. The stage's
+own mode reports load both corners, and there the AXI4-Lite paths read
+about 400 ps of hold at both corners, since a generated clock takes its
+latency from the other corner.
+
+The failing setup endpoints at SS group as in r26: the distributor's key
+history (432), the pixel row's run registers (320), the boundaries'
+insertion registers (390), the candidate outputs (143), the block-16 hash's
+entry registers (140) and the response merge's port registers (137). The
+failing hold endpoints are mostly the boundaries' response registers (191)
+and the distributor's key history (101).
+
+Shift mode in the flow's reports
+--------------------------------
+
+In shift mode the tree stage's reports give -804.7 ps of hold at SS, from
+an AXI4-Lite register to a core register's scan input. There the AXI4-Lite
+clock arrives at 78.8 ps: test_mode holds the root gate's test enable at 1,
+through which OpenSTA passes no clock edge, so the generated clock loses
+its source latency. The flow's shift-mode hold figures for paths between
+the two clocks are therefore not meaningful; sign-off times such gates.
+
+Hold repair with the fast corner alone
+--------------------------------------
+
+On r26's tree database (tree-stage slice views), hold repair in a session
+with the FF corner alone ran about 5,300 repairs in 25 minutes and took the
+flow-mode hold TNS at FF from -36.5 to -5.2 ns, the worst endpoint staying
+at a scan input of the hash pipeline (-93.4 ps). The same repair with both
+corners loaded (r26) had not printed its first pass in 30 minutes.

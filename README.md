@@ -11,10 +11,11 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![top placement, run r22](runs/images/top_r22_placement.png)
+![top placement, run r27](runs/images/top_r27_placement.png)
 
-The top after detailed placement (run r22, frozen RTL): the four slices
-around the cross-shaped spine, the line buffers in the vertical arm.
+The top after detailed placement (run r27, frozen RTL): the four slices
+around the cross-shaped spine, with the line buffers in the vertical arm and
+a horizontal arm of 40 um.
 
 The design is **not signed off**. The figures below are from the runs named
 beside them, and runs/ holds their records.
@@ -23,15 +24,15 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20); top on the frozen RTL -23.1 ps after placement (ideal clocks, r22), -142.2 ps after its tree and -278.1 ps at global route (r23), repair taking only the worst endpoint | r20, r22, r23 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -88.1 ps after its tree on 1,640 endpoints (r23, one corner loaded), not repaired | r20, r23 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20 and r25); top -40.8 ps after placement (ideal clocks), -146.5 ps after its tree and -174.9 ps at global route (r27, one corner loaded), repair taking only the worst endpoint | r25, r27 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -102.1 ps after its tree and -126.9 ps at global route (TNS -39.7 ns, r27, one corner loaded), not repaired | r25, r27 |
 | flat timing | setup and hold in every mode across both levels | not run on final databases; -413.4 ps setup and -290.0 ps hold on the r11 tree | `check-flat-timing` dry run |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 228,744 (top 50,004, slice 44,685 x 4), a miss | `check-figures` on r18 and r19 |
+| cells | about 112,000 as placed | 228,614 (top 49,874, slice 44,685 x 4), a miss | `check-figures` on r25 and r27 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r19 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r27 |
 | scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice, and at the top was last run on a trial top | `check-figures` on r18 and r19; `check-scan-slice` on r18 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top not routed | r18 |
@@ -61,7 +62,7 @@ tree of r17 failed it by 364 ps. The cell count misses the estimate by 104%
 with POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more
 cells); the design is neither padded nor cut to meet it.
 
-`make ci` took 3,508 s on the last CI run that was timed, against an aim of
+`make ci` took 5,066 s on the last CI run that was timed, against an aim of
 20 minutes. Where the time goes has not been measured step by step.
 
 ## Building and testing
