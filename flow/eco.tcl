@@ -97,7 +97,13 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
   foreach name $drivers {
-    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    # a hardened block or a cell with several outputs is left as it is
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+      puts "eco: $name has [llength $outputs] outputs, left as it is"
+      continue
+    }
+    set output [lindex $outputs 0]
     set driver_slew [get_property $output slew_max]
     set far_loads {}
     set wire_slew 0

@@ -281,11 +281,11 @@ views with a 10% derate, so they are estimates.
      - r26_top_arm_height.rst
    * - r27
      - hme_top
-     - 40 um arm from synthesis, global routing
-     - -174.9 at global route, one corner (-40.8 placed)
-     - -114.2
-     - -126.9 (FF), -142.1 (SS), not repaired
+     - 40 um arm from synthesis to GDS
+     - -227.0 routed, extracted (-174.9 at global route, -40.8 placed)
+     - -176.4
+     - -137.3 (FF), -155.4 (SS), not repaired
      - 0 first route, 1 after repair
-     - not routed
+     - 0 after 10 iterations
      - 49,874 cells placed, 323 chain buffers
      - r27_top_arm40.rst

@@ -1,10 +1,11 @@
-r27: top with the 40 um arm, from synthesis on the routed slice's views
-======================================================================
+r27: top with the 40 um arm, from synthesis to GDS
+==================================================
 
 The top was built by the Makefile from synthesis, with the horizontal arm
 at 40 um (r26) and the views of r25's routed slice, at 8 threads. Synthesis
-to detailed placement took 8 minutes, the tree stage 35 and global routing
-25.
+to detailed placement took 8 minutes, the tree stage 35, global routing 25,
+detailed routing 36, and the ECO, fill and GDS 27. It is the top's first
+GDS.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +63,47 @@ entry registers (140) and the response merge's port registers (137). The
 failing hold endpoints are mostly the boundaries' response registers (191)
 and the distributor's key history (101).
 
+Detailed routing to GDS
+-----------------------
+
+Detailed routing went from 28,422 violations after the first pass to 0
+after the tenth (5,831, 4,780, 194, 31, 12, 3, 2, 2, 0), and its antenna
+check found no net or pin over the limit. The routed ECO first stopped on
+a slice: it takes the driver of every net over the slew target, and the
+slices' response nets are driven by a block with 176 outputs, which the
+flavour step could not read as one pin (STA-2201). A driver with more than
+one output is now left as it is and named in the log. The ECO then swapped
+6 cells to the L flavour and added or resized none, so nothing was routed
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, one corner a session
+     - SS
+     - FF
+   * - func setup
+     - -227.0 ps, TNS -176.4 ns
+     - +72.8 ps
+   * - func hold
+     - -155.4 ps, TNS -20.4 ns
+     - -137.3 ps, TNS -37.4 ns
+   * - mbist setup
+     - -125.6 ps, TNS -10.7 ns
+     - +81.4 ps
+   * - mbist hold
+     - -80.1 ps
+     - -81.1 ps
+   * - slew
+     - clkbuf_0_clk/A, 406 ps against 320
+     - clkbuf_0_clk/A, 358 ps
+
+The slew miss is the clock's trunk from the south-edge port to the root
+buffer at the crossing, about 200 um of wire that the tree builder does not
+buffer. Setup at SS is 52 ps worse than at global routing.
+
+.. image:: images/top_r27_route.png
+
 Shift mode in the flow's reports
 --------------------------------
 
@@ -76,7 +118,31 @@ Hold repair with the fast corner alone
 --------------------------------------
 
 On r26's tree database (tree-stage slice views), hold repair in a session
-with the FF corner alone ran about 5,300 repairs in 25 minutes and took the
-flow-mode hold TNS at FF from -36.5 to -5.2 ns, the worst endpoint staying
-at a scan input of the hash pipeline (-93.4 ps). The same repair with both
-corners loaded (r26) had not printed its first pass in 30 minutes.
+with the FF corner alone (flow mode, the tree's cells held as in the tree
+stage, 15 ps margin) ran for 32 minutes and inserted 677 hold buffers. The
+same repair with both corners loaded (r26) had not printed its first pass
+in 30 minutes. Measured one corner a session with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - r26 tree database
+     - after hold repair at FF alone
+   * - setup at SS
+     - -149.7 ps, TNS -49.1 ns
+     - -153.9 ps, TNS -51.6 ns
+   * - hold at SS
+     - -140.1 ps, TNS -29.7 ns
+     - -68.6 ps, TNS -0.86 ns
+   * - hold at FF
+     - -106.1 ps, TNS -33.3 ns
+     - -73.3 ps, TNS -2.72 ns
+
+The hold left at SS is mostly at the boundaries' response registers (57
+endpoints), which a repair at FF does not see; at FF it is the response
+merge's stored responses (32), the response registers (22) and the hash
+pipeline's front select (21). A second session with SS alone would take
+the first. The stages are not changed in this run: the tree and
+global-routing scripts are shared with the slice, whose database an edit
+would send back to its tree stage.

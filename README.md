@@ -24,8 +24,8 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20 and r25); top -40.8 ps after placement (ideal clocks), -146.5 ps after its tree and -174.9 ps at global route (r27, one corner loaded), repair taking only the worst endpoint | r25, r27 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -102.1 ps after its tree and -126.9 ps at global route (TNS -39.7 ns, r27, one corner loaded), not repaired | r25, r27 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20 and r25); top -40.8 ps after placement (ideal clocks), -146.5 ps after its tree, -174.9 ps at global route and -227.0 ps routed and extracted (r27, one corner a session), repair taking only the worst endpoint | r25, r27 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -102.1 ps after its tree, -126.9 ps at global route and -137.3 ps routed (TNS -37.4 ns, r27, one corner a session), not repaired | r25, r27 |
 | flat timing | setup and hold in every mode across both levels | not run on final databases; -413.4 ps setup and -290.0 ps hold on the r11 tree | `check-flat-timing` dry run |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
@@ -35,7 +35,7 @@ beside them, and runs/ holds their records.
 | channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r27 |
 | scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice, and at the top was last run on a trial top | `check-figures` on r18 and r19; `check-scan-slice` on r18 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top not routed | r18 |
+| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top routed: the clock trunk into the root buffer, 406 ps, in the flow's report | r18, r27 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir); top not run | r14 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r20's database, 26 checks passed and rtl open (949 of 7,753 registers unpaired in the whole run); top not routed, not run | r20, r23 |
