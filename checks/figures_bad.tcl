@@ -14,6 +14,8 @@ if {[$block getName] eq "hme_slice"} {
     }
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
+        # the routed top holds its tree and repair cells as do-not-touch
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         break
       }

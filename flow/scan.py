@@ -183,8 +183,13 @@ def gate_scan_outputs(cell):
         y = min(max(y, core.yMin()), core.yMax() - master.getHeight())
         gate.setLocation(x, y)
         gate.setPlacementStatus("PLACED")
+        # The gated net takes the port's name. A slice's chain end that kept
+        # it would share the port's name in a written netlist, where the two
+        # nets merge into a loop through the gate.
         bterm.disconnect()
-        output = odb.dbNet_create(block, f"scan_out_gated_{gated}")
+        if chain_end.getName() == bterm.getName():
+            chain_end.rename(f"scan_out_chain_{gated}")
+        output = odb.dbNet_create(block, bterm.getName())
         gate.findITerm("A").connect(chain_end)
         gate.findITerm("B").connect(test_mode)
         gate.findITerm("Y").connect(output)

@@ -48,3 +48,26 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "the core reset is asserted asynchronously and released through the two-stage synchronizer"
+
+# the table keeps h[27:0] of a block hash, so a query matches on those bits
+[[allow]]
+what = "unread_input"
+names = ["qry_key[28]", "qry_key[29]", "qry_key[30]", "qry_key[31]"]
+reason = "A candidate equals the query on h[27:0] and the block size; the table stores no higher key bit."
+
+# registers are 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Every register is a 32-bit word on a word address, so the byte offset of an AXI4-Lite address is not decoded."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The register block answers OKAY or SLVERR only, both with bit 0 low."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "FRAME, the widest writable register, holds its width in bits 11:0 and its height in bits 27:16; no register has a writable bit at 15:12 or 31:28."

@@ -38,17 +38,18 @@ beside them, and runs/ holds their records.
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top routed: the clock trunk into the root buffer, 406 ps, in the flow's report | r18, r27 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir); top not run | r14 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r20's database, 26 checks passed and rtl open (949 of 7,753 registers unpaired in the whole run); top not routed, not run | r20, r23 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r25's database, 27 checks passed and rtl open (the tool item below); top: whole run on r27's database started, structure and equiv failing at the slices' scan outputs (see signoff/pending) | r25, r27 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
 One item is held open against the sign-off command itself (a pending row
 whose reason starts with 'tool:'): in the slice's whole run the rtl check
-leaves 949 of 7,753 registers unpaired, the same count on two different
-databases (r14, r20), while the same check run alone on r20's final
-database (`signoff run signoff/hme_slice.toml --only rtl`) passes. That run
-alone, with gatesim and equiv from the whole run, stands in for it.
+reports 949 of 7,753 registers whose next states differ from the RTL, the
+same count on three different databases (r14, r20, r25, the last with
+signoff 1.6d), while the same check run alone on r25's final database
+(`signoff run signoff/hme_slice.toml --only rtl`) passes. That run alone,
+with gatesim and equiv from the whole run, stands in for it.
 
 RTL freeze is declared at the commit that moves the hash pipeline's inner
 clock gates onto the ungated clock (commit bab2f50).
