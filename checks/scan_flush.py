@@ -156,6 +156,25 @@ def connections(name):
     return connectivity[name]
 
 
+def from_port(graph, net, port):
+    """Whether a net is the port's own, through buffers only."""
+    for _ in range(8):
+        if port in graph.module.ports and net == graph.find(port):
+            return True
+        drivers = graph.drivers.get(net, [])
+        if len(drivers) != 1 or drivers[0][0] is None:
+            return False
+        master, pins = graph.pins[drivers[0][0]]
+        cell = cells.get(master)
+        if cell is None or cell.follower() != "buffer":
+            return False
+        inputs = [net for pin, net in pins.items() if pin not in cell.functions]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0]
+    return False
+
+
 def next_links(graph, net, inverted):
     """Chain elements that a net reaches through buffers and inverters, with the count of those."""
     found = []
@@ -177,6 +196,10 @@ def next_links(graph, net, inverted):
                 output = next(iter(cell.functions))
                 if output in pins:
                     pending.append((pins[output], inverted != (cell.follower() == "inverter"), passed + 1))
+            elif (master.startswith("AND2") and "Y" in pins
+                  and any(from_port(graph, other, "test_mode") for name, other in pins.items() if name not in (pin, "Y"))):
+                # the test_mode gate at a scan output passes the chain in shift mode
+                pending.append((pins["Y"], inverted, passed + 1))
             elif cell is not None and pin == "SI" and cell.scan_output():
                 found.append(("flop", instance, inverted, passed))
             elif master in modules and pin.startswith("scan_in"):

@@ -146,3 +146,47 @@ pipeline's front select (21). A second session with SS alone would take
 the first. The stages are not changed in this run: the tree and
 global-routing scripts are shared with the slice, whose database an edit
 would send back to its tree stage.
+
+Sign-off and the own checks
+---------------------------
+
+The whole `signoff run` on this database (signoff 1.6d, `-j 6`) was started
+after the GDS. Its first checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, crossings, placement
+     - pass
+   * - structure
+     - fail: 32 loops, each through a slice chain's scan output gate and
+       its output buffer, and 32 nets with fighting drivers at the same
+       ports; 2 constant and 16 unread ports that were not yet listed
+   * - equiv
+     - fail: loops only in the final netlist, at the same scan outputs
+
+The loops come from the scan stitch. The top's 32 slice chains end at
+ports whose nets keep the port's name; when the stitch puts each port
+behind its test_mode gate, the port moves to a new net and the old one
+keeps the name, so a netlist written from the database joins the two. The
+top's scan flush (`check-scan-top`) shows the same fault: chains 4 to 35
+read x from cycle 890 on, while the top's own four chains show their
+patterns 2,441 and 2,442 cycles late. The stitch now gives the gated net the
+port's name. The constant outputs (bit 0 of the AXI4-Lite responses) and
+the unread inputs (key bits 31:28, the address byte offsets and the data
+bits that no register holds) are listed in the configuration with their
+reasons, and `--only structure` on this database then fails only on the
+loops and drivers.
+
+The flush's tracer stopped at the test_mode gates of the top's own chains
+and reported "no link"; it now follows a two-input AND whose other input
+comes from test_mode through buffers, and on this run's written netlists
+it traces all 36 chains to their ports.
+
+`check-figures` on the routed databases: 231,175 cells (top 52,435), SLVT
+0%, the slice's outline and the chains' balance within their limits, and
+spine stretches with no logic of 50.1, 29.2, 41.0 and 18.1 um against 12,
+as listed. Its bad-input run stopped on the top's do-not-touch cells
+(ODB-0362), which the generator now clears before it empties the spine.
