@@ -190,3 +190,30 @@ it traces all 36 chains to their ports.
 spine stretches with no logic of 50.1, 29.2, 41.0 and 18.1 um against 12,
 as listed. Its bad-input run stopped on the top's do-not-touch cells
 (ODB-0362), which the generator now clears before it empties the spine.
+
+`check-flat-timing` on r25's slice and this top (both final netlists, each
+slice copy's SPEF at its instance, one mode and corner a session) fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - func
+     - -227.0 ps, TNS -176.7 ns
+     - -155.4 ps
+     - -137.3 ps
+   * - mbist
+     - -125.6 ps
+     - -80.1 ps
+     - -81.1 ps
+   * - shift
+     - +7,030.8 ps
+     - -842.4 ps
+     - -529.8 ps
+
+The figures equal the flow's routed reports of the top. In every session 13
+loaded drivers of the top had no parasitics and 66 had some missing; they
+were not traced further in this run. Its three bad inputs were rejected.

@@ -26,14 +26,14 @@ beside them, and runs/ holds their records.
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20 and r25); top -40.8 ps after placement (ideal clocks), -146.5 ps after its tree, -174.9 ps at global route and -227.0 ps routed and extracted (r27, one corner a session), repair taking only the worst endpoint | r25, r27 |
 | hold at FF | 8 ps uncertainty | slice +8.1 ps routed; top -102.1 ps after its tree, -126.9 ps at global route and -137.3 ps routed (TNS -37.4 ns, r27, one corner a session), not repaired | r25, r27 |
-| flat timing | setup and hold in every mode across both levels | not run on final databases; -413.4 ps setup and -290.0 ps hold on the r11 tree | `check-flat-timing` dry run |
+| flat timing | setup and hold in every mode across both levels | on r25's slice and r27's top: func -227.0 ps setup at SS, -155.4 ps hold at SS and -137.3 ps at FF, mbist -125.6 ps setup; 13 drivers of the top without parasitics, a miss | `check-flat-timing` on r25 and r27 |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
 | cells | about 112,000 as placed | 228,614 (top 49,874, slice 44,685 x 4), a miss | `check-figures` on r25 and r27 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
 | channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r27 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice, and at the top was last run on a trial top | `check-figures` on r18 and r19; `check-scan-slice` on r18 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice; at the top (r27) the top's own chains pass and the slices' 32 read x, from a stitch fault since mended but not yet built | `check-figures` on r25 and r27; `check-scan-slice` on r18; `check-scan-top` on r27 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top routed: the clock trunk into the root buffer, 406 ps, in the flow's report | r18, r27 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir); top not run | r14 |
