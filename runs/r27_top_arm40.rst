@@ -151,7 +151,7 @@ Sign-off and the own checks
 ---------------------------
 
 The whole `signoff run` on this database (signoff 1.6d, `-j 6`) was started
-after the GDS. Its first checks:
+after the GDS. The checks that had reported after 75 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,22 @@ after the GDS. Its first checks:
        ports; 2 constant and 16 unread ports that were not yet listed
    * - equiv
      - fail: loops only in the final netlist, at the same scan outputs
+   * - coverage, bench, grid, power
+     - pass
+   * - rtl
+     - fail: 334 of 9,914 registers' next states and 16 of 1,264 slice
+       inputs differ from the RTL (among them bist_fail[40] to [43] and
+       ins_entry bits 16, 17, 56 and 57 of slices 2 and 3), beside the
+       loops
+   * - gatesim
+     - fail: the three mbist runs on the final netlist, from every start,
+       at the first cycle after reset ("write response without a write");
+       all runs pass on the synthesised netlist
 
-The loops come from the scan stitch. The top's 32 slice chains end at
+The rtl and gatesim misses have not been traced. equiv finds the final
+netlist equal to the synthesised one apart from the loops, so the loops are
+the first suspect, and the next build of the top (with the stitch below)
+tells. The loops come from the scan stitch. The top's 32 slice chains end at
 ports whose nets keep the port's name; when the stitch puts each port
 behind its test_mode gate, the port moves to a new net and the old one
 keeps the name, so a netlist written from the database joins the two. The
