@@ -229,8 +229,10 @@ puts "eco: [dict size $changed_nets] nets changed"
 # The detailed router lays every net afresh over any wires that it finds
 # (806,048 violations in its first pass on the routed slice), so every signal
 # wire is removed and the level is routed again from its guides, which only
-# the changed nets have new.
-if {[dict size $moving]} {
+# the changed nets have new. A flavour swap alone also needs it: the
+# incremental global route drops the swapped cells' wires, which left 15 nets
+# of the top open (r27).
+if {[dict size $moving] || [dict size $swapped]} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

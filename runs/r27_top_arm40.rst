@@ -151,7 +151,7 @@ Sign-off and the own checks
 ---------------------------
 
 The whole `signoff run` on this database (signoff 1.6d, `-j 6`) was started
-after the GDS. The checks that had reported after 75 minutes:
+after the GDS. The checks that had reported after 76 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +177,16 @@ after the GDS. The checks that had reported after 75 minutes:
      - fail: the three mbist runs on the final netlist, from every start,
        at the first cycle after reset ("write response without a write");
        all runs pass on the synthesised netlist
+   * - parasitics, lvs
+     - fail: 15 nets open, 9 wires or vias of the database missing from
+       the GDS on M2
+   * - electrical
+     - fail: the clock trunk into clkbuf_0_clk, 406 ps of slew at SS
+   * - slack
+     - fail: 49 of 72 items pass; func setup -227.0 ps and hold -155.4 ps
+       at SS
+   * - corners, macros
+     - pass
 
 The rtl and gatesim misses have not been traced. equiv finds the final
 netlist equal to the synthesised one apart from the loops, so the loops are
@@ -193,6 +203,13 @@ the unread inputs (key bits 31:28, the address byte offsets and the data
 bits that no register holds) are listed in the configuration with their
 reasons, and `--only structure` on this database then fails only on the
 loops and drivers.
+
+The 15 open nets are the nets of the 6 cells that the routed ECO swapped to
+the L flavour. Their wires are present in the routed database and missing
+after the ECO: its incremental global route drops a changed cell's wires,
+and the stage routed nothing again because no cell had moved. It now routes
+the level again after any swap. The flat timing check's 13 drivers without
+parasitics are the same nets.
 
 The flush's tracer stopped at the test_mode gates of the top's own chains
 and reported "no link"; it now follows a two-input AND whose other input

@@ -118,7 +118,7 @@ set clock_balance_quantile 0.97
 set clock_balance_tolerance 15
 
 # routed ECO
-# The top's misses after routing are beyond what a routed ECO mends, and any
-# resized or added cell makes the stage route the whole level again, so the
-# top's ECO only swaps flavours in place.
+# The top's misses after routing are beyond what a routed ECO mends, so the
+# top's ECO only swaps flavours in place, after which the stage still routes
+# the whole level again.
 set eco_resize 0
