@@ -36,7 +36,7 @@ beside them, and runs/ holds their records.
 | scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice; at the top (r27) the top's own chains pass and the slices' 32 read x, from a stitch fault since mended but not yet built | `check-figures` on r25 and r27; `check-scan-slice` on r18; `check-scan-top` on r27 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top routed: the clock trunk into the root buffer, 406 ps, in the flow's report | r18, r27 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir); top not run | r14 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 8.44% on VDD and 7.34% on VSS from the bump feed points, a miss | r25, r27 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r25's database, 27 checks passed and rtl open (the tool item below); top: whole run on r27's database started; structure, equiv, rtl and gatesim (mbist runs on the final netlist) fail so far, the first two at the slices' scan outputs (see signoff/pending) | r25, r27 |
 
