@@ -289,3 +289,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 10 iterations
      - 49,874 cells placed, 323 chain buffers
      - r27_top_arm40.rst
+   * - r28
+     - hme_top
+     - scan output nets renamed, ECO routes after swaps; stopped in detailed routing
+     - -174.9 at global route (as r27)
+     - -113.5
+     - not measured
+     - 0 first route
+     - 28,487 after the first pass, stopped
+     - scan flush passes on all 36 chains
+     - r28_top_scan_names.rst

@@ -151,7 +151,8 @@ Sign-off and the own checks
 ---------------------------
 
 The whole `signoff run` on this database (signoff 1.6d, `-j 6`) was started
-after the GDS. The checks that had reported after 76 minutes:
+after the GDS. The checks that had reported when the session ended (drc, levels, goals
+and record had not):
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,18 @@ after the GDS. The checks that had reported after 76 minutes:
    * - slack
      - fail: 49 of 72 items pass; func setup -227.0 ps and hold -155.4 ps
        at SS
-   * - corners, macros
-     - pass
+   * - corners, macros, exceptions, constrained, sdc, mutants
+     - pass (mutants with survivors 4, 17 and 26 within the bars)
+   * - ir
+     - fail: 8.44% on VDD and 7.34% on VSS from the 32 + 32 bump feed
+       points, against 2%, the worst inside slices 3 and 2
+   * - clocks
+     - fail: port skew 57.6 ps against 50 at 29 of 377 port registers,
+       clock slew 64.1 ps against 60 at 6 pins at TT
+   * - routing
+     - fail: the 15 open nets, and rule faults that detailed routing did
+       not report: Min_Area on M2 (20,406), Corner_Spacing on M2 to M6
+       (9,287) and 46 end-of-line and spacing faults
 
 The rtl and gatesim misses have not been traced. equiv finds the final
 netlist equal to the synthesised one apart from the loops, so the loops are
@@ -210,6 +221,15 @@ after the ECO: its incremental global route drops a changed cell's wires,
 and the stage routed nothing again because no cell had moved. It now routes
 the level again after any swap. The flat timing check's 13 drivers without
 parasitics are the same nets.
+
+OpenROAD's own check_drc on the final database also reports thousands of
+faults of every kind (shorts among them, for example between
+s_pix_tdata[0] and [1] on M3 at the west edge), where detailed routing
+ended at 0. The same check on the routed database before the ECO had not
+finished when the session ended, so it is not yet known whether the ECO or
+fill stage, or the way the database is read back, brings them.
+`check-idle-power` was still building its gate-level simulation after two
+hours and has no result.
 
 The flush's tracer stopped at the test_mode gates of the top's own chains
 and reported "no link"; it now follows a two-input AND whose other input
