@@ -38,7 +38,7 @@ beside them, and runs/ holds their records.
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top routed: the clock trunk into the root buffer, 406 ps, in the flow's report | r18, r27 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 8.44% on VDD and 7.34% on VSS from the bump feed points, a miss | r25, r27 |
 | idle power | at most 15% of full load | 8.1% on the synthesised netlists (dry run); not run on final netlists | `check-idle-power` |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r25's database, 27 checks passed and rtl open (the tool item below); top: whole run on r27's database, unfinished at drc: 14 checks pass, and structure, equiv, rtl, gatesim, parasitics, lvs, routing, electrical, slack, clocks and ir fail, each listed in signoff/pending | r25, r27 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r25's database, 27 checks passed and rtl open (the tool item below); top: whole run on r27's database, unfinished at drc: 15 checks pass, and structure, equiv, rtl, gatesim, parasitics, lvs, routing, electrical, slack, clocks and ir fail, each listed in signoff/pending | r25, r27 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
