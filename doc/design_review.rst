@@ -57,8 +57,9 @@ First review
      - A one-pixel dither gives the same four keys every cycle, and three of
        them often land in one slice.
      - medium
-     - The distributor drops an insertion equal to one of the last four sent
-       to the same slice.
+     - The distributor drops an insertion equal to one sent to the same
+       slice in the last few cycles: the last four in its ring and the up to
+       two in its send registers.
      - test=workload (repeated-pattern stripe)
    * - DR7
      - An insertion of reference N has read its bucket and will write it back

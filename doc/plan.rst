@@ -257,9 +257,16 @@ Slice pipeline
 
 The distributor keeps a queue for each slice that takes up to 2P insertions a
 cycle and sends up to two. It drops an insertion whose key, size and slot
-equal one of the last four sent to the same slice, which keeps short repeated
-patterns from filling the lanes. Rule 1 would drop it anyway, and no entry
-is freed within a reference, so this is safe.
+equal one sent to the same slice in the last few cycles, which keeps short
+repeated patterns from filling the lanes: it compares with a ring of the
+last four that have left its send registers and with the up to two that are
+still in them. Rule 1 would drop it anyway, and no entry is freed within a
+reference, so this is safe. A send chosen in a reference-start cycle belongs
+to the old reference, so the filter ignores it. The sends leave through
+registers beside the distributor, and the credits and the ring take them
+from there, a cycle after the choice; both were added after run r30, whose
+slack report had 1.07 ns from the lanes' slice masks through the filter and
+the choice to the boundaries' insertion registers, and 1.11 ns to the ring.
 
 A slice takes up to two insertions a cycle on two lanes into its input
 queue. An in-flight filter drops an insertion whose key, size and slot equal
@@ -753,9 +760,12 @@ would take 2,073,600 cycles, which misses the limit, and at P = 3 it takes
 is nearer the estimate (run r02).
 
 Each slice holds INS_CREDITS = 16 insertion credits. The credit loop (top
-distributor, boundary registers, slice queue, bank read, write-back,
-retirement and back) is about 12 cycles, so 16 credits sustain about 1.3
-insertions a cycle per slice, above the average load of 0.98.
+distributor, its send registers, boundary registers, slice queue, bank read,
+write-back, retirement and back) is about 13 cycles, so 16 credits sustain
+about 1.2 insertions a cycle per slice, above the average load of 0.98. The
+send registers added the thirteenth cycle, and the bench's workload stripe
+went from 37,131 to 38,924 cycles with them (30 stripes: 1,167,720 cycles,
+2.7% under the limit).
 
 Query latency
 ~~~~~~~~~~~~~

@@ -54,6 +54,8 @@ module hme_distributor #(
   logic [3:0]               room;
   code_t [3:0][HISTORY-1:0] history;
   logic [3:0][HISTORY-1:0]  history_valid;
+  code_t [3:0][1:0]         sent_code;
+  logic [3:0][1:0]          sent_fresh;
   logic [LANES-1:0]         seen;
   logic [3:0]               credits_full;
 
@@ -78,19 +80,22 @@ module hme_distributor #(
     end
   end
 
-  // history of the lane's own slice, picked by the registered slice mask
+  // History of the lane's own slice, picked by the registered slice mask.
+  // The sends of the last cycle wait in the send registers and reach the
+  // ring a cycle later, so they are compared from there: the filter sees
+  // the last four in the ring and the last cycle's sends.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      code_t [HISTORY-1:0] recent;
-      logic [HISTORY-1:0] recent_valid;
+      code_t [HISTORY+1:0] recent;
+      logic [HISTORY+1:0] recent_valid;
       recent = '0;
       recent_valid = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        recent = recent | ({HISTORY*$bits(code_t){ins_target[lane][slice]}} & history[slice]);
-        recent_valid = recent_valid | ({HISTORY{ins_target[lane][slice]}} & history_valid[slice]);
+        recent = recent | ({(HISTORY+2)*$bits(code_t){ins_target[lane][slice]}} & {sent_code[slice], history[slice]});
+        recent_valid = recent_valid | ({(HISTORY+2){ins_target[lane][slice]}} & {sent_fresh[slice], history_valid[slice]});
       end
       seen[lane] = repeated[lane];
-      for (int entry = 0; entry < HISTORY; entry++) begin
+      for (int entry = 0; entry < HISTORY + 2; entry++) begin
         if (recent_valid[entry] && recent[entry] == lane_code[lane])
           seen[lane] = 1'b1;
       end
@@ -136,6 +141,8 @@ module hme_distributor #(
     logic                   two_arrivals;
     logic [1:0]             sent;
     logic [1:0]             returned;
+    logic [CREDIT_BITS-1:0] credits_free;
+    logic [1:0]             fresh_q;
     held_t                  held_first_entry;
     held_t                  held_second_entry;
     held_t                  first_entry;
@@ -152,10 +159,10 @@ module hme_distributor #(
     end
 
     always_comb begin
-      if (credits_q >= 2)
+      if (credits_free >= 2)
         budget = 2'd2;
       else
-        budget = credits_q[1:0];
+        budget = credits_free[1:0];
     end
 
     // order within the held places and within the arrivals
@@ -218,49 +225,76 @@ module hme_distributor #(
     assign send0 = slot0_held ? held_first_entry : first_entry;
     assign send1 = slot1_held ? held_second_entry : (slot1_first ? first_entry : second_entry);
 
-    assign send_valid[slice] = sent;
-    assign send_bucket[slice] = {send1.bucket, send0.bucket};
-    assign send_entry[slice] = {
-      send1.x, send1.y, current_slot, send1.size, send1.tag,
-      send0.x, send0.y, current_slot, send0.size, send0.tag
-    };
+    // The sends leave through registers beside the filter and the choice,
+    // so the wires to the boundary registers at the crossing start from a
+    // register and not from the end of the filter compare (run r30's slack
+    // report: 1.07 ns from ins_target to the boundaries' insertion
+    // registers). The credits and the history ring take the sends from these
+    // registers, a cycle later, which keeps the filter compare off their
+    // inputs too (r30: 1.11 ns from ins_target to the ring). A send made in
+    // a reference-start cycle belongs to the old reference and is not fresh:
+    // the filter ignores it, and it enters the ring as not valid.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        send_valid[slice] <= 2'b00;
+        fresh_q <= 2'b00;
+      end else begin
+        send_valid[slice] <= sent;
+        fresh_q <= sent & {2{~ref_start}};
+      end
+    end
 
-    // credits, with the sends subtracted last
+    always_ff @(posedge clk) begin
+      send_bucket[slice] <= {send1.bucket, send0.bucket};
+      send_entry[slice] <= {
+        send1.x, send1.y, current_slot, send1.size, send1.tag,
+        send0.x, send0.y, current_slot, send0.size, send0.tag
+      };
+    end
+
+    // the codes of the sends in the registers, as the ring keeps them
+    assign sent_code[slice][0] = {send_bucket[slice][10:0], send_entry[slice][14:0], send_entry[slice][15]};
+    assign sent_code[slice][1] = {send_bucket[slice][21:11], send_entry[slice][54:40], send_entry[slice][55]};
+    assign sent_fresh[slice] = fresh_q;
+
+    // Credits: credits_q has the sends subtracted when they leave the send
+    // registers, so the credits free for this cycle's choice are credits_q
+    // less the sends still in the registers.
     assign returned = {1'b0, retire[slice][0]} + {1'b0, retire[slice][1]};
     assign credits_base = credits_q + CREDIT_BITS'(returned);
+    assign credits_free = credits_q - CREDIT_BITS'(send_valid[slice][0]) - CREDIT_BITS'(send_valid[slice][1]);
 
     always_ff @(posedge clk) begin
       if (rst)
         credits_q <= CREDIT_BITS'(INS_CREDITS);
-      else if (sent[1])
-        credits_q <= credits_base - CREDIT_BITS'(2);
-      else if (sent[0])
-        credits_q <= credits_base - CREDIT_BITS'(1);
       else
-        credits_q <= credits_base;
+        credits_q <= credits_base - CREDIT_BITS'(send_valid[slice][0]) - CREDIT_BITS'(send_valid[slice][1]);
     end
 
     // The last four sent are kept in a ring, oldest overwritten first, so a
-    // send writes only its own entry and the others need no shift.
+    // send writes only its own entry and the others need no shift. A send
+    // that has only one place fills the first.
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < HISTORY; entry++) begin
-        if (sent[0] && history_pointer_q == 2'(entry))
-          history_q[entry] <= {send0.bucket, send0.tag, send0.size};
-        else if (sent[1] && history_pointer_q + 2'd1 == 2'(entry))
-          history_q[entry] <= {send1.bucket, send1.tag, send1.size};
+        if (send_valid[slice][0] && history_pointer_q == 2'(entry))
+          history_q[entry] <= sent_code[slice][0];
+        else if (send_valid[slice][1] && history_pointer_q + 2'd1 == 2'(entry))
+          history_q[entry] <= sent_code[slice][1];
       end
       if (rst || ref_start) begin
         history_valid_q <= '0;
       end else begin
         for (int entry = 0; entry < HISTORY; entry++) begin
-          if ((sent[0] && history_pointer_q == 2'(entry)) || (sent[1] && history_pointer_q + 2'd1 == 2'(entry)))
-            history_valid_q[entry] <= 1'b1;
+          if (send_valid[slice][0] && history_pointer_q == 2'(entry))
+            history_valid_q[entry] <= fresh_q[0];
+          else if (send_valid[slice][1] && history_pointer_q + 2'd1 == 2'(entry))
+            history_valid_q[entry] <= fresh_q[1];
         end
       end
       if (rst)
         history_pointer_q <= '0;
       else
-        history_pointer_q <= history_pointer_q + 2'(sent[0]) + 2'(sent[1]);
+        history_pointer_q <= history_pointer_q + 2'(send_valid[slice][0]) + 2'(send_valid[slice][1]);
     end
 
     assign history[slice] = history_q;
@@ -279,7 +313,7 @@ module hme_distributor #(
       wanted = held_count + offer_count;
       leaving = (wanted > 3'(budget)) ? 3'(budget) : wanted;
       waiting = wanted - leaving;
-      credits_left = credits_q - CREDIT_BITS'(leaving) + CREDIT_BITS'(returned);
+      credits_left = credits_free - CREDIT_BITS'(leaving) + CREDIT_BITS'(returned);
       if (credits_left >= 2)
         next_budget = 2'd2;
       else
@@ -351,7 +385,7 @@ module hme_distributor #(
 
   // The counter pipeline must be empty before the root gates close, since
   // the register file adds the increments on the ungated clock.
-  assign idle = (held_valid_q == '0) & (&credits_full) & (retired_q == '0) & (drop_q == '0) & (flat_q == '0)
+  assign idle = (held_valid_q == '0) & (send_valid == '0) & (&credits_full) & (retired_q == '0) & (drop_q == '0) & (flat_q == '0)
               & (written_inc == '0) & (duplicate_inc == '0) & (cap_inc == '0) & (replace_inc == '0) & (flat_inc == '0);
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ beside them, and runs/ holds their records.
 | core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -40.8 ps after placement (ideal clocks), -147.2 ps after its tree, -162.5 ps at global route and -216.3 ps routed and extracted (r30, sign-off slack, 1,792 endpoints, TNS -172.4 ns; r28 -230.0 ps, r29 -255.9 ps), repair taking only the worst endpoint; the worst paths run from the distributor to the boundaries' insertion registers | r25, r30 |
 | hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -140.0 ps routed (r30, sign-off slack, 1,770 endpoints, TNS -36.9 ns; -157.2 ps at SS), not repaired; its worst paths end at scan inputs, and on r30's tree database delay cells on the scan inputs and a two-corner repair took hold from -102.1 to -73.7 ps at FF and from -126.4 to -73.4 ps at SS (placement parasitics, not yet in the flow) | r25, r30 |
 | flat timing | setup and hold in every mode across both levels | on r30: func -216.3 ps setup at SS, -157.2 ps hold at SS and -140.0 ps at FF, mbist -119.8 ps setup, every driver annotated; a miss | `check-flat-timing` on r30 |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 37,131 = 1,113,930 | bench test=workload |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,924 = 1,167,720 with the distributor's send registers (r31's RTL; 30 x 37,131 = 1,113,930 before them) | bench test=workload, r31 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
 | cells | about 112,000 as placed | 228,614 (top 49,874, slice 44,685 x 4), a miss; 231,173 routed (top 52,433, r30) | `check-figures` on r25, r27 and r30 |
