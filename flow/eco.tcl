@@ -1,5 +1,22 @@
 source flow/load.tcl
 read_db $out_dir/12_route.odb
+
+# net names
+# insert_buffer can give a buffer and its net the same name (r31: 467 of
+# the tree's balancing nets), and a parasitics file then names a node of
+# that net like a pin of the cell, so STA drops the net's parasitics.
+set cell_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their cells"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $wire_rc_file
 file mkdir $out_dir/reports
@@ -105,6 +122,12 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set output [lindex $outputs 0]
     set driver_slew [get_property $output slew_max]
+    set db_inst [sta::sta_to_db_inst [get_cells $name]]
+    if {[$db_inst isDoNotTouch]} {
+      # the repair stages hold the tree's cells, but slew comes first here
+      $db_inst setDoNotTouch 0
+      puts "eco: $name, held for the tree, is released for its slew"
+    }
     set far_loads {}
     set wire_slew 0
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
