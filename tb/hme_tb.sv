@@ -1815,6 +1815,7 @@ module hme_tb;
   task automatic test_backpressure();
     reference_frame first;
     reference_frame second;
+    reference_frame third;
     reference_frame pool [$];
     int beats;
     longint start;
@@ -1862,6 +1863,14 @@ module hme_tb;
     query_gap = 0;
     check_counters("backpressure");
     query_all_positions(second);
+
+    // a trickle of beats, so the hash pipeline waits for pixels within every row
+    third = random_reference(64, 24);
+    stream_gap = 80;
+    run_reference(third);
+    stream_gap = 0;
+    check_counters("stream trickle");
+    query_all_positions(third);
   endtask
 
   task automatic test_enable();
