@@ -89,7 +89,7 @@
       "+test=axil_reset",
       "+test=mbist",
       "+test=mbist +bist_fault=all",
-      "+test=mbist +bist_fault=u_slice2 +bist_bridge=u_slice3:u_row_buffer +expect_fail=3fffff00000"
+      "+test=mbist +bist_fault=u_slice2 +bist_zero=u_chain:u_pair_buffer +bist_bridge=u_slice3:u_row_buffer +expect_fail=ffffffc0300"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,14 @@ package hme_fault_plusarg;
     return named(text, path);
   endfunction
 
+  // +bist_zero=TEXT gives them one stuck-at-0 bit instead
+  function automatic bit zeroed(string path);
+    string text;
+    if (!$value$plusargs("bist_zero=%s", text))
+      return 0;
+    return named(text, path);
+  endfunction
+
   // +bist_bridge=TEXT gives them a wired-AND bridge between two adjacent bits
   // instead, which a solid background cannot see
   function automatic bit bridged(string path);

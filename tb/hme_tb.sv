@@ -2187,14 +2187,15 @@ module hme_tb;
     int written_before;
     int shift_edges = 0;
 
-    if (!$value$plusargs("bist_fault=%s", fault) && !$value$plusargs("bist_bridge=%s", fault))
+    if (!$value$plusargs("bist_fault=%s", fault) && !$value$plusargs("bist_zero=%s", fault) &&
+        !$value$plusargs("bist_bridge=%s", fault))
       fault = "";
     if (fault == "all")
       expected = (64'd1 << MACROS) - 1;
     else if (fault == "")
       expected = 0;
     else if (!$value$plusargs("expect_fail=%h", expected))
-      fail("+bist_fault or +bist_bridge names a subset but +expect_fail gives no macro mask");
+      fail("+bist_fault, +bist_zero or +bist_bridge names a subset but +expect_fail gives no macro mask");
 
     power_up();
 

@@ -9,22 +9,26 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
   reg [63:0] stuck_mask;
+  reg [63:0] zero_mask;
   reg [63:0] bridge_mask;
   reg [7:0] fault_addr;
 
   // a bridged bit reads as the AND of itself and the bit above it
   initial begin
     stuck_mask = 64'd0;
+    zero_mask = 64'd0;
     bridge_mask = 64'd0;
     if (hme_fault_plusarg::selected($sformatf("%m")))
       stuck_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 64)] = 1'b1;
+    else if (hme_fault_plusarg::zeroed($sformatf("%m")))
+      zero_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 64)] = 1'b1;
     else if (hme_fault_plusarg::bridged($sformatf("%m")))
       bridge_mask[hme_fault_plusarg::bit_of($sformatf("%m"), 63)] = 1'b1;
     fault_addr = hme_fault_plusarg::addr_of($sformatf("%m"), 256);
   end
 
   function [63:0] faulty(input [63:0] word);
-    faulty = (word | stuck_mask) & ~(bridge_mask & ~(word >> 1));
+    faulty = (word | stuck_mask) & ~zero_mask & ~(bridge_mask & ~(word >> 1));
   endfunction
 
   // the read returns the old word on a write cycle and is undefined without ce_in
