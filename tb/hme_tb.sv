@@ -1712,6 +1712,28 @@ module hme_tb;
     query_all_positions(frame);
   endtask
 
+  // a plain 16x16 frame with single pixels at (1,0), (15,0), (1,15) and
+  // (15,15) where a value is given
+  function automatic void draw_dots(reference_frame frame, int lead, int key, int pair, int tail);
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x++)
+        frame.set_pixel(x, y, 8'h5A);
+    frame.fill_padding();
+    if (lead >= 0)
+      frame.set_pixel(1, 0, byte'(lead));
+    if (key >= 0)
+      frame.set_pixel(15, 0, byte'(key));
+    if (pair >= 0)
+      frame.set_pixel(1, 15, byte'(pair));
+    if (tail >= 0)
+      frame.set_pixel(15, 15, byte'(tail));
+    frame.build();
+  endfunction
+
+  function automatic int dot_value();
+    return (8'h5B + random_below(255)) % 256;
+  endfunction
+
   task automatic test_edges();
     reference_frame narrow;
     reference_frame least;
@@ -1719,6 +1741,17 @@ module hme_tb;
     reference_frame sparse;
     reference_frame again;
     reference_frame chain [$];
+    reference_frame first_content;
+    reference_frame second_content;
+    reference_frame leading;
+    reference_frame following;
+    query_record ring_query;
+    int unsigned ring_key;
+    bit kept;
+    int key_value;
+    bit first_placed;
+    bit second_placed;
+    int attempts;
     int buckets [$];
 
     power_up();
@@ -1810,6 +1843,51 @@ module hme_tb;
         if (hits(buckets[index], chain[number]) != 1)
           fail($sformatf("bucket %04h holds %0d entries of reference %0d", buckets[index],
                          hits(buckets[index], chain[number]), chain[number].index));
+
+    // Pairs of references across the recent-key ring of slice 1. The first
+    // sends key K (the 8x8 block at (8,0)) and then two keys in one cycle,
+    // the second sends two keys in one cycle, then K, then one more. Seven
+    // sends a pair bring each of four pairs to another place in the ring,
+    // and the second reference of every pair must insert K again.
+    first_content = new(16, 16);
+    second_content = new(16, 16);
+    attempts = 0;
+    do begin
+      key_value = dot_value();
+      draw_dots(first_content, -1, key_value, dot_value(), -1);
+      first_placed = key_slice(first_content.hash(8, 0, 0)) == 1 && key_slice(first_content.hash(0, 8, 0)) == 1 &&
+                     key_slice(first_content.hash(1, 8, 0)) == 1 && key_slice(first_content.hash(0, 0, 1)) != 1;
+      attempts++;
+    end while (!first_placed && attempts < 2000);
+    do begin
+      draw_dots(second_content, dot_value(), key_value, -1, dot_value());
+      second_placed = key_slice(second_content.hash(0, 0, 0)) == 1 && key_slice(second_content.hash(1, 0, 0)) == 1 &&
+                      key_slice(second_content.hash(8, 8, 0)) == 1 && key_slice(second_content.hash(0, 0, 1)) != 1;
+      attempts++;
+    end while (!second_placed && attempts < 4000);
+    if (!first_placed || !second_placed)
+      fail("no dot values found that send the pairs' keys to slice 1");
+
+    clear_counters();
+    for (int pair = 0; pair < 4; pair++) begin
+      leading = new_reference(16, 16);
+      leading.copy_pixels(first_content);
+      run_reference(leading);
+      following = new_reference(16, 16);
+      following.copy_pixels(second_content);
+      run_reference(following);
+      ring_key = scramble(following.hash(8, 0, 0));
+      ring_query = new(ring_key, 0, -1);
+      query_queue.push_back(ring_query);
+      wait_queries();
+      kept = 0;
+      for (int index = 0; index < ring_query.count; index++)
+        kept |= ring_query.data[24 * index +: 24] == {2'(following.slot), 11'd0, 11'd8};
+      if (!kept)
+        fail($sformatf("pair %0d: reference %0d in slot %0d lost the key that the one before it sent first", pair,
+                       following.index, following.slot));
+    end
+    check_counters("pairs across the recent-key ring");
   endtask
 
   task automatic test_backpressure();
