@@ -1710,6 +1710,54 @@ module hme_tb;
     expect_single(dots, 56, 48, 1, "16x16 block with swapped quarters");
     query_all_positions(dots);
     query_all_positions(frame);
+
+    // A 2x2 dither with three of its four 8x8 keys in one slice sends that
+    // slice three equal keys a cycle. The distributor must drop the repeats,
+    // so the stripe keeps the pace of a random one.
+    dither_against_random();
+  endtask
+
+  task automatic dither_against_random();
+    reference_frame dither;
+    reference_frame noise;
+    int values [4];
+    int count [4];
+    bit found = 0;
+    longint dither_cycles;
+    longint noise_cycles;
+
+    for (int attempt = 0; attempt < 500 && !found; attempt++) begin
+      foreach (values[index])
+        values[index] = random_word() % 256;
+      dither = new_reference(64, 128);
+      for (int y = 0; y < 128; y++)
+        for (int x = 0; x < 64; x++)
+          dither.set_pixel(x, y, byte'(values[(x % 2) + 2 * (y % 2)]));
+      dither.fill_padding();
+      dither.build();
+      // the four lanes of an even row: two 8x8 and two 16x16 keys
+      count = '{default: 0};
+      count[key_slice(dither.hash(0, 0, 0))]++;
+      count[key_slice(dither.hash(1, 0, 0))]++;
+      count[key_slice(dither.hash(0, 0, 1))]++;
+      count[key_slice(dither.hash(1, 0, 1))]++;
+      foreach (count[slice])
+        if (count[slice] >= 3)
+          found = 1;
+    end
+    if (!found)
+      fail("no 2x2 dither found with three keys in one slice");
+
+    run_reference(dither);
+    check_counters("2x2 dither");
+    dither_cycles = dither.done - dither.stripe_start[0];
+    noise = random_reference(64, 128);
+    run_reference(noise);
+    check_counters("random stripe beside the dither");
+    noise_cycles = noise.done - noise.stripe_start[0];
+    $display("dither stripe %0d cycles, random stripe %0d cycles", dither_cycles, noise_cycles);
+    if (dither_cycles > noise_cycles)
+      fail($sformatf("2x2 dither took %0d cycles against %0d for random content", dither_cycles, noise_cycles));
   endtask
 
   // a plain 16x16 frame with single pixels at (1,0), (15,0), (1,15) and
@@ -2371,7 +2419,7 @@ module hme_tb;
     random_seed(crc_text(test));
     case (test)
       "workload": watchdog_cycles = 150000;
-      "content": watchdog_cycles = 90000;
+      "content": watchdog_cycles = 100000;
       "references": watchdog_cycles = 90000;
       default: watchdog_cycles = 60000;
     endcase
