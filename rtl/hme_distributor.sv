@@ -65,7 +65,8 @@ module hme_distributor #(
     assign lane_entry[lane].size = ins_size[lane];
     assign lane_entry[lane].x = ins_x[lane];
     assign lane_entry[lane].y = ins_y[lane];
-    assign lane_code[lane] = {ins_code[lane], ins_size[lane]};
+    // bucket, tag and size, in the order that the ring and the send registers keep
+    assign lane_code[lane] = {ins_code[lane][10:0], ins_code[lane][25:11], ins_size[lane]};
   end
 
   // The code leaves out the slice bits, so a repeat within the group must

@@ -1711,8 +1711,8 @@ module hme_tb;
     query_all_positions(dots);
     query_all_positions(frame);
 
-    // A 2x2 dither with three of its four 8x8 keys in one slice sends that
-    // slice three equal keys a cycle. The distributor must drop the repeats,
+    // A 2x2 dither with three of an even row's four keys in one slice sends
+    // that slice three equal keys a cycle. The distributor must drop the repeats,
     // so the stripe keeps the pace of a random one.
     dither_against_random();
   endtask
