@@ -60,7 +60,9 @@ First review
      - The distributor drops an insertion equal to one sent to the same
        slice in the last few cycles: the last four in its ring and the up to
        two in its send registers.
-     - test=workload (repeated-pattern stripe)
+     - test=workload (repeated-pattern stripe), test=content (a 2x2 dither
+       with three keys in one slice against random content), test=edges
+       (keys across the ring)
    * - DR7
      - An insertion of reference N has read its bucket and will write it back
        after the scrub for N+1 has cleared the slot, restoring a cleared

@@ -319,3 +319,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 7 iterations, and again after the ECO's reroute
      - 231,173 cells routed (top 52,433); scan flush passes on all 36 chains
      - r30_rebuild_new_machine.rst
+   * - r31
+     - hme_top
+     - hold stage and the distributor's send registers; synthesis to GDS; whole sign-off run
+     - -191.2 routed, extracted (-146.9 at global route)
+     - -95.5
+     - -80.7 (FF), -86.9 (SS), repaired at the tree stage only
+     - 15 at global route, cleared in detailed routing
+     - 0 after 9 passes, and again after the ECO's reroute
+     - 240,027 cells routed (top 61,287); scan flush passes on all 36 chains
+     - r31_top_hold_stage.rst

@@ -11,9 +11,9 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![routed top, run r30](runs/images/top_r30_route.png)
+![routed top, run r31](runs/images/top_r31_route.png)
 
-The routed top (run r30, frozen RTL): the four slices around the
+The routed top (run r31): the four slices around the
 cross-shaped spine, with the line buffers in the vertical arm and a
 horizontal arm of 40 um.
 
@@ -24,21 +24,21 @@ beside them, and runs/ holds their records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -40.8 ps after placement (ideal clocks), -147.2 ps after its tree, -162.5 ps at global route and -216.3 ps routed and extracted (r30, sign-off slack, 1,792 endpoints, TNS -172.4 ns; r28 -230.0 ps, r29 -255.9 ps), repair taking only the worst endpoint; the worst paths run from the distributor to the boundaries' insertion registers | r25, r30 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -140.0 ps routed (r30, sign-off slack, 1,770 endpoints, TNS -36.9 ns; -157.2 ps at SS), not repaired; its worst paths end at scan inputs, and on r30's tree database delay cells on the scan inputs and a two-corner repair took hold from -102.1 to -73.7 ps at FF and from -126.4 to -73.4 ps at SS (placement parasitics, not yet in the flow) | r25, r30 |
-| flat timing | setup and hold in every mode across both levels | on r30: func -216.3 ps setup at SS, -157.2 ps hold at SS and -140.0 ps at FF, mbist -119.8 ps setup, every driver annotated; a miss | `check-flat-timing` on r30 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -138.0 ps after its tree, -146.9 ps at global route and -191.2 ps routed and extracted (r31, sign-off slack, 1,170 endpoints, TNS -95.5 ns; r30 -216.3 ps and -172.4 ns), a miss; the worst paths run from the distributor's lanes through its recent-key filter to its send registers | r25, r31 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -80.7 ps at FF and -86.9 ps at SS routed (r31, sign-off slack, 1,966 endpoints at FF, TNS -62.1 ns; r30 -140.0 ps and -157.2 ps before the flow's hold stage), a miss; the worst end at scan inputs into the query root gate's branch, whose clock comes later after routing than the hold stage sees it | r25, r31 |
+| flat timing | setup and hold in every mode across both levels | on r31: func -191.2 ps setup at SS, -80.6 ps hold at SS and -80.7 ps at FF, mbist -90.8 ps setup, every driver annotated; a miss | `check-flat-timing` on r31 |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,924 = 1,167,720 with the distributor's send registers (r31's RTL; 30 x 37,131 = 1,113,930 before them) | bench test=workload, r31 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 228,614 (top 49,874, slice 44,685 x 4), a miss; 231,173 routed (top 52,433, r30) | `check-figures` on r25, r27 and r30 |
+| cells | about 112,000 as placed | 240,027 routed (top 61,287, slice 44,685 x 4), a miss; r30 231,173 (top 52,433) before the hold stage's 8,083 cells and the send registers | `check-figures` on r25 and r31 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r30 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,441 to 2,442 (chains traced in the databases); the shift flush passes on r18's routed slice and on r28's and r30's routed tops, all 36 chains | `check-figures` on r30; `check-scan-slice` on r18; `check-scan-top` on r28 and r30 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r31 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,546 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on r28's, r30's and r31's routed tops, all 36 chains | `check-figures` on r31; `check-scan-slice` on r18; `check-scan-top` on r31 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (58 pins over in r14); top: the clock trunk into the root buffer at 408.7 ps on r28; with its repeaters sign-off electrical passes (r30, whole run) | r18, r28, r30 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 2.93% on VDD and 2.88% on VSS in r30's whole run, at the middle of two slices, with the 8 um mesh and 16 um bump pads (r29's check alone: 2.05% and 2.71% at the line-buffer macros; r28 8.44% and 7.34%), a miss | r25, r29, r30 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); 8.1% on the synthesised netlists | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r30's database (as on r25's), 26 checks passed and rtl open (the tool item below); top: SIGNOFF OPEN on r30's database, 25 checks passed (drc, routing, lvs, equiv, structure, gatesim, electrical, bench and mutants among them), and slack, clocks (port skew), ir and levels (the slice's open item) open, each listed in signoff/pending | r30 |
+| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (r30); top: 359.0 ps at the 8x8 ring gate's clock pin and 320.8 ps at one logic output in r31, a miss (r30 passed) | r30, r31 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 2.93% on VDD and 2.88% on VSS in r31's whole run (r30 the same), at the middle of two slices, where the check loads each slice's power at its supply pins; the spine alone about 2.1%, a miss | r25, r31 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 | `check-idle-power` on r30 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r30's database (26 checks passed, rtl open, the tool item below), repeated in r31 with the same rtl item and a failed record check on the bench figure that the distributor change moved, since recorded again; top: SIGNOFF FAIL on r31's database, 24 checks passed (drc, routing, lvs, equiv, structure, gatesim, bench and mutants among them), electrical (a clock slew) and levels (the slice's repeated run) failed, slack, clocks and ir open, each now listed in signoff/pending | r30, r31 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
@@ -47,8 +47,9 @@ One item is held open against the sign-off command itself (a pending row
 whose reason starts with 'tool:'): in the slice's whole run the rtl check
 reports 949 of 7,753 registers whose next states differ from the RTL, the
 same count on four different databases (r14, r20, r25 and r30, the last
-two with signoff 1.6d), while the same check run alone on r25's final
-database (`signoff run signoff/hme_slice.toml --only rtl`) passes. That run alone,
+two with signoff 1.6d, and r30's again in r31), while the same check run
+alone on r25's final database (`signoff run signoff/hme_slice.toml --only
+rtl`) passes. That run alone,
 with gatesim and equiv from the whole run, stands in for it.
 
 RTL freeze is declared at the commit that moves the hash pipeline's inner
@@ -61,11 +62,16 @@ passes all 15 runs with it and synthesis shows no clock gate behind another,
 and the top's figures above from r22 on are from the frozen RTL. The reset net was taken off the root gates' enable after the
 tree of r17 failed it by 364 ps. The cell count misses the estimate by 104%
 with POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more
-cells); the design is neither padded nor cut to meet it.
+cells); the design is neither padded nor cut to meet it. Two distributor
+changes followed the freeze: send registers, from r30's slack report
+(commit 58f1fc0, built in r31), and the lane's code in the recent-key
+ring's order, from a failing dither test (commit 263110a, not yet through
+layout).
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
-threads), against an aim of 20 minutes and a limit of 180. Its longest
+threads), and 4,370 seconds on the landing of commit 0eb0b23, against an
+aim of 20 minutes and a limit of 180. Its longest
 steps are the slice's mutants in bench-slice (3,498 s) and the top's bench
 and coverage (3,165 s and 3,199 s, of which the simulator build of the top
 took 16 minutes); the four groups run side by side.
