@@ -1,7 +1,7 @@
 name,figure,value
 hme_slice,bench_mbist_cycles,5146
 hme_slice,bench_query_latency,9
-hme_slice,bench_stripe_cycles,37131
+hme_slice,bench_stripe_cycles,38924
 hme_slice,cell_area_um2,6467.25
 hme_slice,core_area_um2,33471
 hme_slice,die_area_um2,35070.4
