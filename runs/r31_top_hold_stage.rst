@@ -225,7 +225,9 @@ since the filter's first version. A 2x2 dither that puts three of an even
 row's keys in one slice (now the end of test=content) took 5,392 cycles
 against 4,526 for a random 64x128 reference on r31's RTL and failed; with
 the lane's code in the ring's order (commit 263110a) it takes 4,062. That
-fix is not yet through layout, and the mutants check has not been run on it.
+fix is not yet through layout. The mutants check on it (`--only
+lock,design,coverage,mutants`) caught 27 of 30 and 18 of 20, mutant 102
+among them, and coverage passed; 4, 17, 26, 95 and 106 survive.
 
 Not done
 --------
