@@ -20,9 +20,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # mesh
 # M7 also crosses the slices, where it takes their M6 supply pins.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_bar_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $slice_bar_pitch -offset $slice_bar_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
 # pdngen packs V6 cuts 34 nm apart and V8 cuts too close, against the deck
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}

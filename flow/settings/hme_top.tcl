@@ -39,9 +39,22 @@ set control_pin_edge south
 set supply_pin_layer M9
 set strap_pitch 5.4
 # At a 20 um mesh pitch the top dropped 8.44% on VDD (r27), over 4% even
-# in the spine, so each rail takes an M8 and an M9 strap every 8 um.
-set mesh_pitch 8.0
-set slice_bar_pitch 10.8
+# in the spine, so each rail took an M8 and an M9 strap every 8 um, 1.6 um
+# wide, which still dropped 2.93% (r31). The straps are now 1.8 um wide
+# every 5.6 um, near the deck's 2 um widest and 1 um spacing, which takes
+# the mesh's resistance down by about 40%.
+set mesh_width 1.8
+set mesh_spacing 1.0
+set mesh_pitch 5.6
+# The IR check loads a slice at the middles of its M6 supply pins, which
+# all lie on the slice's vertical centre line, and in r31 about half of the
+# drop lay on those pins between the centre line and the nearest M7 strap,
+# 3.8 um away at a 10.8 um pitch. At 5.4 um, with the pairs offset so that
+# both slice columns' centre lines fall within 1 um of a strap of each rail,
+# M7 still leaves the top's signals 60% of its tracks (r31 routed 7.5 mm of
+# signal wire on M7).
+set slice_bar_pitch 5.4
+set slice_bar_offset 0.548
 
 # scan
 set scan_chains 4
