@@ -148,11 +148,23 @@ for {set round 0} {$round < 6} {incr round} {
         set load_y [expr {$load_y + double($pin_y) / [llength $far_loads]}]
       }
       set location [list [expr {($x + $load_x) / 2 / $units}] [expr {($y + $load_y) / 2 / $units}]]
+      # the tree stage holds clock gates, which refuse a buffer ahead of them
+      set held_loads {}
+      foreach pin $far_loads {
+        set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[$load isDoNotTouch]} {
+          $load setDoNotTouch 0
+          lappend held_loads $load
+        }
+      }
       # the net's name differs from the buffer's: both get the same number
       # appended, and r29's written netlist declared a wire and a cell of one
       # name where the tree stage's trunk used one name for both
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $far_loads -location $location \
         -buffer_name eco_split -net_name eco_split_net
+      foreach load $held_loads {
+        $load setDoNotTouch 1
+      }
       continue
     }
     set master [get_property [get_cells $name] ref_name]
@@ -206,6 +218,63 @@ foreach mode {func mbist} {
       puts "eco: no R cell left on the path to [get_full_name [get_property $path endpoint]]"
       break
     }
+  }
+}
+
+# hold on the extracted wires
+# The hold stage works on placement parasitics, and after routing the query
+# root gate's branch came about 70 ps later than the tree stage had seen
+# (r30), so hold misses stayed at scan inputs on that branch (r31). A scan
+# input that misses hold here takes a delay cell beside it, and the rest go
+# to the resizer's hold repair. Only paths within the core clock are
+# repaired in this session: with both corners loaded, the divided AXI4-Lite
+# clocks take the slow latency at FF too (-452 ps at s_axil_rdata on r31).
+if {[info exists eco_hold_margin]} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  set delay_cells 0
+  foreach mode {func shift} {
+    read_mode $mode
+    for {set round 1} {$round <= 4} {incr round} {
+      set paths [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $eco_hold_margin]
+      set buffered 0
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        if {[lindex [split [get_full_name $pin] /] end] ne "SI"} {
+          continue
+        }
+        set from [get_property $path startpoint_clock]
+        set to [get_property $path endpoint_clock]
+        if {$from eq "" || $to eq "" || [get_name $from] ne "clk" || [get_name $to] ne "clk"} {
+          continue
+        }
+        set need [expr {$eco_hold_margin - [get_property $path slack]}]
+        if {$need > 60} {
+          set cell HB4xp67_ASAP7_75t_R
+        } elseif {$need > 30} {
+          set cell HB2xp67_ASAP7_75t_R
+        } else {
+          set cell HB1xp67_ASAP7_75t_R
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_hold -net_name eco_hold_net
+        incr buffered
+      }
+      incr delay_cells $buffered
+      puts "eco: $mode round $round, $buffered scan inputs took a delay cell ($delay_cells in all)"
+      if {$buffered == 0} {
+        break
+      }
+    }
+  }
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  foreach mode {func mbist} {
+    read_mode $mode
+    set_false_path -hold -from [get_clocks {axil_clk axil_clk_out}]
+    set_false_path -hold -to [get_clocks {axil_clk axil_clk_out}]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
   }
 }
 

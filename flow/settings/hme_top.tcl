@@ -138,7 +138,9 @@ set clock_balance_quantile 0.97
 set clock_balance_tolerance 15
 
 # routed ECO
-# The top's misses after routing are beyond what a routed ECO mends, so the
-# top's ECO only swaps flavours in place, after which the stage still routes
-# the whole level again.
-set eco_resize 0
+# In r31 the ECO only swapped flavours in place, and the 8x8 ring gate's
+# clock pin kept a slew of 359 ps against 320, since its tree buffer was
+# already of the L flavour. The ECO now also sizes drivers up and splits
+# long wires, and repairs hold on the extracted wires.
+set eco_resize 1
+set eco_hold_margin 10
