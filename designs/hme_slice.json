@@ -66,6 +66,7 @@
       "rtl/hme_stream_input.sv",
       "rtl/hme_top.sv",
       "tb/hme_fault_plusarg.sv",
+      "tb/hme_macro_watch.sv",
       "tb/hme_tb_pkg.sv",
       "tb/hme_tb.sv"
     ],

@@ -73,6 +73,7 @@
     "top": "hme_tb",
     "files": [
       "tb/hme_fault_plusarg.sv",
+      "tb/hme_macro_watch.sv",
       "tb/hme_tb_pkg.sv",
       "tb/hme_tb.sv"
     ],

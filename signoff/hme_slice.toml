@@ -41,16 +41,16 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x128.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x64.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeram_256x64.v"]
 
 # the bench runs the whole engine, whose line buffers stand outside the slice
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeregfile_128x64.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -27,15 +27,15 @@ lib = { slow = "build/hme_slice/views/hme_slice_SS.lib", typical = "build/hme_sl
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x128.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeram_256x64.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/hme_fault_plusarg.sv", "tb/macros/fakeregfile_128x64.v"]
+model = ["tb/hme_fault_plusarg.sv", "tb/hme_macro_watch.sv", "tb/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2005,6 +2005,7 @@ module hme_tb;
     reference_frame pool [$];
     logic [31:0] status;
     int answered;
+    longint unsigned edges;
     longint start;
 
     power_up();
@@ -2036,11 +2037,20 @@ module hme_tb;
         fail("STATUS.IDLE did not rise after ENABLE was cleared");
       if (outstanding.size() != 0)
         fail($sformatf("%0d queries still outstanding at IDLE", outstanding.size()));
+      // The root gates are closed while IDLE is set outside MBIST and scan,
+      // so no macro behind them sees a clock edge.
       answered = answered_queries;
+      edges = hme_macro_watch::clock_edges;
       tick(200);
       if (answered_queries != answered)
         fail("response given while idle");
+      if (hme_macro_watch::clock_edges != edges)
+        fail($sformatf("%0d clock edges at the macros while STATUS.IDLE was set", hme_macro_watch::clock_edges - edges));
       set_enable(1);
+      edges = hme_macro_watch::clock_edges;
+      tick(8);
+      if (hme_macro_watch::clock_edges == edges)
+        fail("no clock edge at the macros after ENABLE was set");
     end
 
     wait_done(second);
@@ -2359,11 +2369,20 @@ module hme_tb;
     do read_register(STATUS_ADDRESS, status); while (!status[0]);
     mbist_en = 1;
     tick(4);
+    hme_macro_watch::start_bist();
     write_register(MBIST_CTRL_ADDRESS, 1);
     start = write_accepted;
     waiting_for = "MBIST_STATUS.DONE";
     do read_register(MBIST_STATUS_ADDRESS, status); while (!status[1]);
     $display("FIGURE mbist_cycles %0d", read_answered - start);
+
+    // every macro takes the solid and checkerboard backgrounds
+    hme_macro_watch::bist_armed = 0;
+    if (hme_macro_watch::pattern_errors != 0)
+      fail($sformatf("%0d MBIST writes off the backgrounds, first: %s", hme_macro_watch::pattern_errors,
+                     hme_macro_watch::pattern_message));
+    if (hme_macro_watch::pairs_checked.num() != MACROS)
+      fail($sformatf("MBIST writes checked at %0d macros of %0d", hme_macro_watch::pairs_checked.num(), MACROS));
     read_register(MBIST_FAIL0_ADDRESS, fail0);
     read_register(MBIST_FAIL1_ADDRESS, fail1);
     if ({fail1[11:0], fail0} != expected[43:0] || fail1[31:12] != 0)
@@ -2425,6 +2444,9 @@ module hme_tb;
     endcase
     failed = 0;
     checks_armed = 0;
+    hme_macro_watch::clock_edges = 0;
+    hme_macro_watch::bist_armed = 0;
+    hme_macro_watch::pattern_errors = 0;
     stream_generation = 0;
     cand_random = 0;
     next_index = 0;

@@ -42,4 +42,22 @@ module fakeram_256x64 (
     end
   end
 
+  // clock edges, and words written in MBIST by address pair
+  reg [7:0] watch_addr;
+  reg [63:0] watch_word;
+  reg watch_held;
+
+  always @(posedge clk) begin
+    hme_macro_watch::clock_edges = hme_macro_watch::clock_edges + 1;
+    if (!hme_macro_watch::bist_armed) begin
+      watch_held <= 1'b0;
+    end else if (ce_in && we_in) begin
+      if (watch_held && addr_in == (watch_addr ^ 8'd1))
+        hme_macro_watch::written_pair($sformatf("%m"), {64'd0, watch_word}, {64'd0, wd_in}, 64);
+      watch_addr <= addr_in;
+      watch_word <= wd_in;
+      watch_held <= 1'b1;
+    end
+  end
+
 endmodule

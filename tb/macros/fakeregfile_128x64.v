@@ -47,4 +47,22 @@ module fakeregfile_128x64 (
       rdata_out <= {64{1'bx}};
   end
 
+  // clock edges, and words written in MBIST by address pair
+  reg [6:0] watch_addr;
+  reg [63:0] watch_word;
+  reg watch_held;
+
+  always @(posedge wclk) begin
+    hme_macro_watch::clock_edges = hme_macro_watch::clock_edges + 1;
+    if (!hme_macro_watch::bist_armed) begin
+      watch_held <= 1'b0;
+    end else if (wen_in) begin
+      if (watch_held && waddr_in == (watch_addr ^ 7'd1))
+        hme_macro_watch::written_pair($sformatf("%m"), {64'd0, watch_word}, {64'd0, wdata_in}, 64);
+      watch_addr <= waddr_in;
+      watch_word <= wdata_in;
+      watch_held <= 1'b1;
+    end
+  end
+
 endmodule
