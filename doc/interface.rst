@@ -341,9 +341,9 @@ Where requests meet
    * - ENABLE cleared in mid-traffic
      - s_pix_tready and qry_ready fall within two cycles. Accepted beats and
        queries are processed, and outstanding responses are given as
-       cand_ready allows. STATUS.IDLE rises when all of it has drained, and
-       only then do the root clock gates close. The reference stays in
-       progress, and its hash state is kept.
+       cand_ready allows. The root clock gates close when all of it has
+       drained, and STATUS.IDLE rises one cycle later. The reference stays
+       in progress, and its hash state is kept.
    * - ENABLE set again
      - the root clock gates open before s_pix_tready and qry_ready rise.
        The reference continues from the next beat.
