@@ -42,6 +42,9 @@ module fakeram_256x64 (
     end
   end
 
+  // Icarus, which runs the reset and scan checks, rejects assignments to a
+  // package's variables, and those checks need no watch.
+`ifndef __ICARUS__
   // clock edges, and words written in MBIST by address pair
   reg [7:0] watch_addr;
   reg [63:0] watch_word;
@@ -59,5 +62,6 @@ module fakeram_256x64 (
       watch_held <= 1'b1;
     end
   end
+`endif
 
 endmodule

@@ -47,6 +47,9 @@ module fakeregfile_128x64 (
       rdata_out <= {64{1'bx}};
   end
 
+  // Icarus, which runs the reset and scan checks, rejects assignments to a
+  // package's variables, and those checks need no watch.
+`ifndef __ICARUS__
   // clock edges, and words written in MBIST by address pair
   reg [6:0] watch_addr;
   reg [63:0] watch_word;
@@ -64,5 +67,6 @@ module fakeregfile_128x64 (
       watch_held <= 1'b1;
     end
   end
+`endif
 
 endmodule
