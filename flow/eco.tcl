@@ -143,7 +143,14 @@ for {set round 0} {$round < 6} {incr round} {
       set load_x 0.0
       set load_y 0.0
       foreach pin $far_loads {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+        # a block's pin can lie 200 um from its origin (r32: a split buffer
+        # for a slice's pin went halfway to the slice's corner)
+        set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$load getMaster] isBlock]} {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        } else {
+          lassign [$load getLocation] pin_x pin_y
+        }
         set load_x [expr {$load_x + double($pin_x) / [llength $far_loads]}]
         set load_y [expr {$load_y + double($pin_y) / [llength $far_loads]}]
       }
