@@ -329,3 +329,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 9 passes, and again after the ECO's reroute
      - 240,027 cells routed (top 61,287); scan flush passes on all 36 chains
      - r31_top_hold_stage.rst
+   * - r32
+     - hme_top
+     - denser mesh, hold repair in the routed ECO, RTL of 263110a; synthesis to GDS; whole sign-off run
+     - -205.8 routed, extracted (-147.8 at global route)
+     - -125.7
+     - -58.1 (FF), -45.1 (SS), 27 endpoints at FF
+     - 5 at global route, cleared in detailed routing
+     - 0 after 9 passes, and 0 after 12 passes of the ECO's reroute
+     - 243,621 cells routed (top 64,881); IR drop 1.40%; scan flush passes on all 36 chains
+     - r32_top_routed_hold.rst

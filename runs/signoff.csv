@@ -17,16 +17,16 @@ hme_slice,wire_length_um,443407
 hme_top,bench_mbist_cycles,5146
 hme_top,bench_query_latency,9
 hme_top,bench_stripe_cycles,38924
-hme_top,cell_area_um2,9307.13
+hme_top,cell_area_um2,9587.74
 hme_top,core_area_um2,176490
 hme_top,die_area_um2,180139
 hme_top,excepted_endpoints,0
 hme_top,exceptions,9
-hme_top,hold_slack_ns,-0.086873
+hme_top,hold_slack_ns,-0.058106
 hme_top,insert_cycles_1080p,1.16772e+06
 hme_top,period_ns,1
-hme_top,power_mw,307.847
-hme_top,setup_slack_ns,-0.19122
-hme_top,synth_cells,43418
+hme_top,power_mw,307.304
+hme_top,setup_slack_ns,-0.205836
+hme_top,synth_cells,43581
 hme_top,timed_endpoints,64715
-hme_top,wire_length_um,677433
+hme_top,wire_length_um,696831
