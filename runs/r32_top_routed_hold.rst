@@ -101,8 +101,12 @@ slack, clocks and electrical were open under their rows.
 - mutants: 28 of 30 and 19 of 20, with 4, 17 and 95 surviving, as in the
   check run on the bench's new macro-model checks.
 - levels: the check read the slice's whole run repeated in r31, which
-  failed and has an older distributor in its RTL; a new whole run of the
-  slice ran beside this one (below).
+  failed and has an older distributor in its RTL. A new whole run of the
+  slice beside this one (`signoff run signoff/hme_slice.toml -j 4 --record
+  --out build/signoff/hme_slice_r32`, 07:44 to 10:37 UTC) gave SIGNOFF OPEN
+  with 26 checks passed, bench 15 of 15 with the new macro-model checks, and
+  the rtl check's tool item unchanged (949 of 7,753 registers); levels run
+  alone afterwards (`--only levels`) reads OPEN on it.
 
 Own checks on r32: check-figures fails on the cell estimate (243,621,
 +117.5%) and four spine stretches (50.1, 22.1, 41.0 and 19.0 um);

@@ -9,7 +9,7 @@ hme_slice,excepted_endpoints,0
 hme_slice,exceptions,9
 hme_slice,hold_slack_ns,0.008053
 hme_slice,period_ns,1
-hme_slice,power_mw,61.9302
+hme_slice,power_mw,61.2178
 hme_slice,setup_slack_ns,0.007168
 hme_slice,synth_cells,34466
 hme_slice,timed_endpoints,47038
