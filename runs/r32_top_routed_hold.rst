@@ -125,8 +125,8 @@ Clock arrivals after routing
 
 The register clock pins of r32's top were timed at SS on the hold stage's
 database with placement parasitics and on the routed database with the flow
-report's SS parasitics, grouped by branch (scripts of a separate analysis
-of r31, kept outside the repository):
+report's SS parasitics, grouped by branch (runs/scripts/r32_clock_arrivals.tcl
+with PARASITICS=placement and spef, then r32_clock_arrivals.py):
 
 .. list-table::
    :header-rows: 1
