@@ -118,7 +118,9 @@ had stopped its Icarus compile (commit d591e06).
 
 The idle power check stopped in its first try, when the netlist
 simulator's build was killed for memory beside the sign-off runs (signal
-9); it was run again alone afterwards (below).
+9). It was started again alone at 10:06 UTC and had not finished when this
+record was written (it took about 2 hours 20 minutes on r30), so r32 has no
+idle power figure.
 
 Clock arrivals after routing
 ----------------------------

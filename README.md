@@ -37,7 +37,7 @@ beside them, and runs/ holds their records.
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (r30); top: 433.2 ps and 394.4 ps at the inputs of two ECO split buffers for u_slice0's scan inputs in r32, a miss (r31: 359.0 ps at the 8x8 ring gate's clock pin, which passes in r32) | r30, r32 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.40% on VDD and 1.30% on VSS in r32's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um (r31: 2.93% and 2.88%) | r25, r32 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 | `check-idle-power` on r30 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31, and on r32 its run (about 2 hours 20 minutes on r30) had not finished when these figures were written | `check-idle-power` on r30 |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r30's database, its whole run repeated on the RTL of r32 (26 checks passed, rtl open, the tool item below); top: SIGNOFF FAIL on r32's database, 24 checks passed (drc, routing, lvs, equiv, structure, gatesim, bench and mutants among them), ir failed only on its stale pending row (1.40%, the row is removed), levels failed on the slice's older run and reads OPEN after the slice's repeated run, slack, clocks and electrical open, each listed in signoff/pending | r32 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
