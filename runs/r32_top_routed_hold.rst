@@ -192,5 +192,7 @@ Not done
 - The split buffers for two of u_slice0's scan inputs were placed halfway
   to the slice's lower-left corner rather than to the pins, which lie at
   its east edge, so their input wires stay too long (433 and 394 ps of
-  slew). The ECO now takes a block's pin position (commit 71d6497), not yet
-  through a build.
+  slew). The ECO now takes a block's pin position (commit 71d6497). Run up
+  to its legalization on r32's routed database, it puts the two buffers at
+  190.0, 126 um, halfway between the drivers and the pins, and makes the
+  same other edits; it has not been through routing and extraction.
