@@ -27,7 +27,7 @@ beside them, and runs/ holds their records.
 | core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -147.8 ps at global route and -205.8 ps routed and extracted (r32, sign-off slack, 1,239 endpoints, TNS -125.7 ns; r31 -191.2 ps and -95.5 ns), a miss; the worst paths run between the distributor's send registers through its recent-key filter, on leaves of the hash branch whose clocks come up to 211 ps apart after routing | r25, r32 |
 | hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -58.1 ps at FF, -56.2 ps at TT and -45.1 ps at SS routed (r32, sign-off slack, 27 to 29 endpoints at FF, 0.31 ns; r31 -80.7 ps over 1,966 endpoints), a miss; the routed ECO repairs hold on the extracted wires, and the few misses left are from its own cells and the routing after it | r25, r32 |
 | flat timing | setup and hold in every mode across both levels | on r32: func -233.2 ps setup at SS (through the scan input wire into u_slice0), -44.7 ps hold at SS and -55.4 ps at FF, mbist -163.5 ps setup, every driver annotated; a miss | `check-flat-timing` on r32 |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,924 = 1,167,720 with the distributor's send registers (r31's RTL; 30 x 37,131 = 1,113,930 before them) | bench test=workload, r31 |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,924 = 1,167,720 with the distributor's send registers (r31's and r32's RTL; 30 x 37,131 = 1,113,930 before them) | bench test=workload, r32 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
 | cells | about 112,000 as placed | 243,621 routed (top 64,881, slice 44,685 x 4), a miss; r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r32 |
