@@ -602,6 +602,15 @@ as late as its registers allow and its enable keeps its time. Three rounds
 leave the registers within about 50 ps of each other. The port budgets count
 from their mean arrival.
 
+These rounds time the tree on the placement estimate, which cannot see the
+detours that the crossing's congestion forces on a few upper tree nets
+(run r31 read the query root gate's registers 113 ps later after routing).
+One more round therefore times the registers on a global route of the whole
+design, made with the global route stage's settings, and chains the branches
+that are still early. On r32's placement it brings the means of the
+branches on a global route from 74 ps apart to 36 ps. The route is removed
+before the database is written.
+
 The tree builder hangs every clock gate at a leaf of the tree. A slice's
 root gate there would put the slice's registers, one slice latency behind
 the gate, up to about 290 ps after the top's (run r22). Before the balancing,

@@ -293,6 +293,30 @@ proc protect_above {net} {
   }
 }
 
+# a global route of the whole design with the global route stage's settings,
+# kept only for its parasitics
+# Congestion is allowed whatever the level's setting, since only the wires'
+# lengths are wanted. insert_buffer crashed in the legalizer while the
+# parasitics came from global routes, so the placement estimate is restored
+# before every edit. The chain buffers are legalized first. Left stacked on
+# their drivers after a routed round, they put 5% to 95% of r32's registers
+# at 988 to 1,059 ps on the next route, against 964 to 999 ps legalized.
+proc clock_route {} {
+  global min_routing_layer max_routing_layer grt_layer_adjustment grt_congestion_iterations
+  set adjustment 0.25
+  if {[info exists grt_layer_adjustment]} {
+    set adjustment $grt_layer_adjustment
+  }
+  set iterations 50
+  if {[info exists grt_congestion_iterations]} {
+    set iterations $grt_congestion_iterations
+  }
+  detailed_placement
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+  global_route -congestion_iterations $iterations -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 proc balance_protect {} {
   global balance_protected macros original_net
   set balance_protected {}
@@ -416,6 +440,44 @@ if {[info exists clock_balance_quantile]} {
     if {!$balance_added} {
       break
     }
+  }
+
+  # rounds on global routes
+  # The placement estimate misses the detours that a few upper tree nets take
+  # through the crowded crossing. After routing, r31's registers behind the
+  # query root gate arrived 113 ps later than the estimate had them, those
+  # behind the slice gates and clk_hash 35 ps later and the beat gates on
+  # time, and a global route of the whole design at this point showed the
+  # same spread within 33 ps. So a level with routed rounds then balances on
+  # a global route, routed again before each round, towards the same
+  # quantile of the routed arrivals.
+  if {[info exists clock_balance_routed_rounds] && $balance_delay} {
+    for {set round 0} {$round <= $clock_balance_routed_rounds} {incr round} {
+      clock_route
+      balance_protect
+      clock_forest
+      set sorted [lsort -real $forest_arrivals]
+      set count [llength $sorted]
+      if {$round == 0} {
+        set balance_target [lindex $sorted [expr {int($clock_balance_quantile * ($count - 1))}]]
+      }
+      puts "clock balance: routed round $round, registers from [format %.0f [lindex $sorted 0]] to\
+        [format %.0f [lindex $sorted end]] ps, 5% to 95% [format %.0f [lindex $sorted [expr {int(0.05 * $count)}]]] to\
+        [format %.0f [lindex $sorted [expr {int(0.95 * $count)}]]] ps, target [format %.0f $balance_target] ps"
+      if {$round == $clock_balance_routed_rounds} {
+        break
+      }
+      estimate_parasitics -placement
+      set balance_added 0
+      foreach root $forest_roots {
+        balance_below $root 0.0 $round
+      }
+      puts "clock balance: routed round $round, $balance_added buffers"
+      if {!$balance_added} {
+        break
+      }
+    }
+    estimate_parasitics -placement
   }
 }
 
@@ -710,6 +772,43 @@ foreach name [dict keys $taps] {
   set clock_pin [get_pins $name/[dict get $taps $name pin]]
   set lead [expr {[mean_arrival [read_registers $name]] - [late_arrival $clock_pin]}]
   puts "macro $name: [format %.0f $lead] ps ahead after repair, [dict get $taps $name lead] wanted"
+}
+
+# arrivals and leads on a global route
+if {[info exists clock_balance_routed_rounds]} {
+  clock_route
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $clock_taps [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [late_arrival $pin]
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  puts "clock tree on a global route: registers from [format %.0f [lindex $sorted 0]] to\
+    [format %.0f [lindex $sorted end]] ps, 5% to 95% [format %.0f [lindex $sorted [expr {int(0.05 * $count)}]]] to\
+    [format %.0f [lindex $sorted [expr {int(0.95 * $count)}]]] ps"
+  foreach name [dict keys $taps] {
+    set clock_pin [get_pins $name/[dict get $taps $name pin]]
+    set lead [expr {[mean_arrival [read_registers $name]] - [late_arrival $clock_pin]}]
+    puts "macro $name: [format %.0f $lead] ps ahead of its read registers on a global route"
+    if {[dict get $taps $name block]} {
+      set lead [expr {[mean_arrival [get_pins [dict get $send_pins $name]]] - [late_arrival $clock_pin]}]
+      puts "block $name: drivers [format %.0f $lead] ps after its clock pin on a global route"
+    }
+  }
+  puts "clock tree on a global route: setup [format %.1f [sta::worst_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps"
+
+  # The timing route stays out of the database, since the next stages expect
+  # none and a later session would take its parasitics from the guides.
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set grid [$block getGCellGrid]
+  if {$grid ne "NULL"} {
+    $grid resetGrid
+  }
 }
 
 write_db $out_dir/10_cts.odb

@@ -136,6 +136,14 @@ set block_delay_steps 20
 # of the registers reach, within a tolerance.
 set clock_balance_quantile 0.97
 set clock_balance_tolerance 15
+# After routing, r31's registers behind the query root gate arrived 113 ps
+# later than the placement estimate, where the crossing's congestion pushed
+# clknet_3_3_0_clk 72 um off its shortest path, so one more round balances
+# on a global route of the whole design. The routes move with the buffers
+# that a round adds in the crossing: a second round on r32's placement added
+# 272 buffers and left the registers about 28 ps later, 5% to 95% of them
+# from 964 and 999 ps before it to 990 and 1,028 ps after it.
+set clock_balance_routed_rounds 1
 
 # routed ECO
 # In r31 the ECO only swapped flavours in place, and the 8x8 ring gate's
