@@ -250,7 +250,12 @@ bucket, so a response never holds two candidates of one slot.
 
 Responses leave in query order. The merge in the top level holds up to eight
 outstanding queries in a reorder buffer, and a response that is the oldest
-outstanding goes straight to the candidate port register.
+outstanding goes straight to the candidate port register. Two port
+registers alternate, and the port shows the older one through a multiplexer
+whose select, the read pointer, is kept in eight equal copies: run r32's
+slack report had the candidate outputs 42.6 ps past their budget at SS, with
+274 ps of the path in the buffer tree of one pointer that chose all 147
+bits.
 
 Slice pipeline
 --------------
@@ -259,14 +264,23 @@ The distributor keeps a queue for each slice that takes up to 2P insertions a
 cycle and sends up to two. It drops an insertion whose key, size and slot
 equal one sent to the same slice in the last few cycles, which keeps short
 repeated patterns from filling the lanes: it compares with a ring of the
-last four that have left its send registers and with the up to two that are
-still in them. Rule 1 would drop it anyway, and no entry is freed within a
-reference, so this is safe. A send chosen in a reference-start cycle belongs
-to the old reference, so the filter ignores it. The sends leave through
-registers beside the distributor, and the credits and the ring take them
-from there, a cycle after the choice; both were added after run r30, whose
-slack report had 1.07 ns from the lanes' slice masks through the filter and
-the choice to the boundaries' insertion registers, and 1.11 ns to the ring.
+last four that have left its send registers, with the up to two that are
+still in them, and with every insertion that waits in the distributor and is
+sure to be sent. Rule 1 would drop it anyway, and no entry is freed within a
+reference, so this is safe. A send chosen in a reference-start cycle, or
+taken from the lanes in or before one, belongs to the old reference, so the
+filter ignores it. The sends leave through registers beside the
+distributor, and the credits and the ring take them from there, a cycle
+after the choice; both were added after run r30, whose slack report had
+1.07 ns from the lanes' slice masks through the filter and the choice to the
+boundaries' insertion registers, and 1.11 ns to the ring. A group taken from
+the lanes first waits one cycle in a group register, with the filter's
+result as one bit a lane, and its insertions are sent or held from there, so
+the filter compare ends at that register and the choice starts from
+registers. This was added after run r32, whose slack report had 1,025 ps
+from one send register through the filter and the choice into another
+(-205.8 ps at SS); it adds one cycle to every insertion's way and nothing to
+the rate at which groups are taken.
 
 A slice takes up to two insertions a cycle on two lanes into its input
 queue. An in-flight filter drops an insertion whose key, size and slot equal
@@ -828,3 +842,7 @@ RTL freeze
 The RTL is frozen from the commit that moved the hash pipeline's gates onto
 ``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
 sign-off report, a review case or a failing test, and its commit names it.
+Changes after the freeze with their reasons are named in their commits; the
+last two, for run r33, are the distributor's group register and the copies
+of the response merge's read pointer (see Slice pipeline and Query result),
+both for run r32's slack report.

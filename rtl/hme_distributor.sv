@@ -59,6 +59,25 @@ module hme_distributor #(
   logic [LANES-1:0]         seen;
   logic [3:0]               credits_full;
 
+  // The group register: a group taken from the lanes waits here one cycle,
+  // with the filter's result as one bit a lane, before its insertions are
+  // sent or held. Run r32's slack report had 1,025 ps from one send register
+  // through the filter compare and the choice into another (-205.8 ps at
+  // SS); with this register the compare ends at the group register and the
+  // choice starts from registers.
+  held_t [LANES-1:0]        group_entry_q;
+  code_t [LANES-1:0]        group_code;
+  logic [LANES-1:0][3:0]    group_target_q;
+  logic [LANES-1:0]         group_arrive_q;
+  logic [LANES-1:0]         group_fresh_q;
+
+  // held places
+  held_t [LANES-1:0]        held_q;
+  code_t [LANES-1:0]        held_code;
+  logic [LANES-1:0][3:0]    held_target_q;
+  logic [LANES-1:0]         held_valid_q;
+  logic [LANES-1:0]         held_fresh_q;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_entry[lane].bucket = ins_key[lane][12:2];
     assign lane_entry[lane].tag = ins_key[lane][27:13];
@@ -67,6 +86,8 @@ module hme_distributor #(
     assign lane_entry[lane].y = ins_y[lane];
     // bucket, tag and size, in the order that the ring and the send registers keep
     assign lane_code[lane] = {ins_code[lane][10:0], ins_code[lane][25:11], ins_size[lane]};
+    assign group_code[lane] = {group_entry_q[lane].bucket, group_entry_q[lane].tag, group_entry_q[lane].size};
+    assign held_code[lane] = {held_q[lane].bucket, held_q[lane].tag, held_q[lane].size};
   end
 
   // The code leaves out the slice bits, so a repeat within the group must
@@ -83,8 +104,10 @@ module hme_distributor #(
 
   // History of the lane's own slice, picked by the registered slice mask.
   // The sends of the last cycle wait in the send registers and reach the
-  // ring a cycle later, so they are compared from there: the filter sees
-  // the last four in the ring and the last cycle's sends.
+  // ring a cycle later, so they are compared from there, and the group
+  // register's and the held places' insertions are sure to be sent: the
+  // filter sees the last four in the ring, the last cycle's sends, the
+  // group before and the held places, all of them registers.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       code_t [HISTORY+1:0] recent;
@@ -100,16 +123,41 @@ module hme_distributor #(
         if (recent_valid[entry] && recent[entry] == lane_code[lane])
           seen[lane] = 1'b1;
       end
+      for (int place = 0; place < LANES; place++) begin
+        if (group_arrive_q[place] && group_fresh_q[place] && (|(group_target_q[place] & ins_target[lane]))
+            && group_code[place] == lane_code[lane])
+          seen[lane] = 1'b1;
+        if (held_valid_q[place] && held_fresh_q[place] && (|(held_target_q[place] & ins_target[lane]))
+            && held_code[place] == lane_code[lane])
+          seen[lane] = 1'b1;
+      end
     end
   end
 
-  // An insertion goes straight to its slice when that slice has a free lane
-  // and credit, and otherwise waits one cycle in the held place of its lane.
-  // Held insertions go first. A group is taken only when every held
-  // insertion is sure to leave, so the held places then take the new group.
-  held_t [LANES-1:0]       held_q;
-  logic [LANES-1:0][3:0]   held_target_q;
-  logic [LANES-1:0]        held_valid_q;
+  // The lanes enter the group register whenever a group is taken, as the
+  // group register's own group is sent or held in that cycle.
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      group_entry_q <= lane_entry;
+      group_target_q <= ins_target;
+    end
+    if (rst) begin
+      group_arrive_q <= '0;
+      group_fresh_q <= '0;
+    end else if (ready_q) begin
+      for (int lane = 0; lane < LANES; lane++)
+        group_arrive_q[lane] <= (|ins_target[lane]) & ~seen[lane];
+      group_fresh_q <= {LANES{~ref_start}};
+    end else if (ref_start) begin
+      group_fresh_q <= '0;
+    end
+  end
+
+  // An insertion of the group register goes straight to its slice when that
+  // slice has a free lane and credit, and otherwise waits one cycle in the
+  // held place of its lane. Held insertions go first. A group is taken only
+  // when every held insertion is sure to leave, so the held places then take
+  // the group register's.
   logic [LANES-1:0]        held_valid_next;
   logic [LANES-1:0]        hold;
   logic [SLICES*LANES-1:0] arrive;
@@ -144,6 +192,11 @@ module hme_distributor #(
     logic [1:0]             returned;
     logic [CREDIT_BITS-1:0] credits_free;
     logic [1:0]             fresh_q;
+    logic [1:0]             send_fresh;
+    logic                   held_first_fresh;
+    logic                   held_second_fresh;
+    logic                   first_fresh;
+    logic                   second_fresh;
     held_t                  held_first_entry;
     held_t                  held_second_entry;
     held_t                  first_entry;
@@ -153,8 +206,8 @@ module hme_distributor #(
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        slice_offer[lane] = ready_q & ins_target[lane][slice];
-        slice_arrive[lane] = slice_offer[lane] & ~seen[lane];
+        slice_offer[lane] = ready_q & group_target_q[lane][slice] & group_arrive_q[lane];
+        slice_arrive[lane] = slice_offer[lane];
         slice_held[lane] = held_valid_q[lane] & held_target_q[lane][slice];
       end
     end
@@ -194,8 +247,8 @@ module hme_distributor #(
     end
 
     // The two send places go to the held insertions first, then to the
-    // arrivals. Everything but the arrivals is known early in the cycle, so
-    // the filter result only picks between prepared entries.
+    // arrivals of the group register. Everything here is a register, so
+    // the choice starts from registers.
     assign slot0_held = budget != 2'd0 && held_count != 3'd0;
     assign slot0_arrival = budget != 2'd0 && held_count == 3'd0;
     assign slot1_held = budget == 2'd2 && held_count >= 3'd2;
@@ -218,13 +271,19 @@ module hme_distributor #(
       for (int lane = 0; lane < LANES; lane++) begin
         held_first_entry = held_first_entry | ({HELD_BITS{held_first[lane]}} & held_q[lane]);
         held_second_entry = held_second_entry | ({HELD_BITS{held_second[lane]}} & held_q[lane]);
-        first_entry = first_entry | ({HELD_BITS{arrival_first[lane]}} & lane_entry[lane]);
-        second_entry = second_entry | ({HELD_BITS{arrival_second[lane]}} & lane_entry[lane]);
+        first_entry = first_entry | ({HELD_BITS{arrival_first[lane]}} & group_entry_q[lane]);
+        second_entry = second_entry | ({HELD_BITS{arrival_second[lane]}} & group_entry_q[lane]);
       end
+      held_first_fresh = |(held_first & held_fresh_q);
+      held_second_fresh = |(held_second & held_fresh_q);
+      first_fresh = |(arrival_first & group_fresh_q);
+      second_fresh = |(arrival_second & group_fresh_q);
     end
 
     assign send0 = slot0_held ? held_first_entry : first_entry;
     assign send1 = slot1_held ? held_second_entry : (slot1_first ? first_entry : second_entry);
+    assign send_fresh[0] = slot0_held ? held_first_fresh : first_fresh;
+    assign send_fresh[1] = slot1_held ? held_second_fresh : (slot1_first ? first_fresh : second_fresh);
 
     // The sends leave through registers beside the filter and the choice,
     // so the wires to the boundary registers at the crossing start from a
@@ -233,15 +292,16 @@ module hme_distributor #(
     // registers). The credits and the history ring take the sends from these
     // registers, a cycle later, which keeps the filter compare off their
     // inputs too (r30: 1.11 ns from ins_target to the ring). A send made in
-    // a reference-start cycle belongs to the old reference and is not fresh:
-    // the filter ignores it, and it enters the ring as not valid.
+    // a reference-start cycle belongs to the old reference and is not fresh,
+    // and so does one taken from the lanes in or before such a cycle: the
+    // filter ignores it, and it enters the ring as not valid.
     always_ff @(posedge clk) begin
       if (rst) begin
         send_valid[slice] <= 2'b00;
         fresh_q <= 2'b00;
       end else begin
         send_valid[slice] <= sent;
-        fresh_q <= sent & {2{~ref_start}};
+        fresh_q <= sent & send_fresh & {2{~ref_start}};
       end
     end
 
@@ -345,13 +405,19 @@ module hme_distributor #(
 
   always_ff @(posedge clk) begin
     if (ready_q) begin
-      held_q <= lane_entry;
-      held_target_q <= ins_target;
+      held_q <= group_entry_q;
+      held_target_q <= group_target_q;
     end
     if (rst)
       held_valid_q <= '0;
     else
       held_valid_q <= held_valid_next;
+    if (rst)
+      held_fresh_q <= '0;
+    else if (ready_q)
+      held_fresh_q <= group_fresh_q & {LANES{~ref_start}};
+    else if (ref_start)
+      held_fresh_q <= '0;
   end
 
   // the whole group is taken when every slice can take its share
@@ -386,7 +452,7 @@ module hme_distributor #(
 
   // The counter pipeline must be empty before the root gates close, since
   // the register file adds the increments on the ungated clock.
-  assign idle = (held_valid_q == '0) & (send_valid == '0) & (&credits_full) & (retired_q == '0) & (drop_q == '0) & (flat_q == '0)
+  assign idle = (group_arrive_q == '0) & (held_valid_q == '0) & (send_valid == '0) & (&credits_full) & (retired_q == '0) & (drop_q == '0) & (flat_q == '0)
               & (written_inc == '0) & (duplicate_inc == '0) & (cap_inc == '0) & (replace_inc == '0) & (flat_inc == '0);
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module hme_response_merge (
   logic [1:0][146:0] port_q;
   logic [1:0]        port_valid_q;
   logic              port_write_q;
-  logic              port_read_q;
+  logic [146:0]      port_out;
   logic              load;
   logic              from_buffer;
   logic [3:0]        at_head;
@@ -50,11 +50,19 @@ module hme_response_merge (
     next_response = value;
   end
 
+  // The read pointer is kept in READ_COPIES equal copies, each choosing a
+  // run of the port's 147 bits. Run r32's slack report had the candidate
+  // outputs 42.6 ps past their budget at SS, 274 ps of the path in the
+  // buffer tree that carried the one pointer to all 147 output multiplexers.
+  // The copies toggle together from the same reset, so they never differ.
+  localparam int READ_COPIES = 8;
+  (* keep *) logic [READ_COPIES-1:0] port_read_q;
+
   // Two candidate port registers alternate, and the port shows the older
   // one. A response is loaded into the free register, so cand_ready reaches
   // only the valid bits and never the 147 data enables.
   assign load = (from_buffer | arriving) & ~port_valid_q[port_write_q];
-  assign cand_fire = port_valid_q[port_read_q] & cand_ready;
+  assign cand_fire = port_valid_q[port_read_q[0]] & cand_ready;
 
   // A response that goes straight to the port register is written too, but
   // its place is not marked, so the write needs no port handshake.
@@ -97,13 +105,13 @@ module hme_response_merge (
     if (rst) begin
       port_valid_q <= 2'b00;
       port_write_q <= 1'b0;
-      port_read_q <= 1'b0;
+      port_read_q <= '0;
       head_q <= 3'd0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         if (load && port_write_q == index[0])
           port_valid_q[index] <= 1'b1;
-        else if (cand_fire && port_read_q == index[0])
+        else if (cand_fire && port_read_q[0] == index[0])
           port_valid_q[index] <= 1'b0;
       end
       if (load) begin
@@ -115,7 +123,12 @@ module hme_response_merge (
     end
   end
 
-  assign {cand_count, cand_data} = port_q[port_read_q];
-  assign cand_valid = port_valid_q[port_read_q] & ~port_rst;
+  always_comb begin
+    for (int position = 0; position < 147; position++)
+      port_out[position] = port_q[port_read_q[position * READ_COPIES / 147]][position];
+  end
+
+  assign {cand_count, cand_data} = port_out;
+  assign cand_valid = port_valid_q[port_read_q[0]] & ~port_rst;
 
 endmodule
