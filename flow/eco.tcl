@@ -92,6 +92,78 @@ set instances_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set instances_before [$inst getName] [[$inst getMaster] getName]
 }
+set resized {}
+
+# clock slew
+# Sign-off holds register clock pins to 60 ps at TT. r32 read 91.9 ps at
+# seven registers of one tree net of the hash pipeline's issue clock, whose
+# loads span 135 um of the vertical arm. A tree net with a register clock pin
+# over the target at SS gets its buffer sized up to the root buffer's size,
+# and where the wire alone would still pass the target (as below, the root
+# sum of squares), the far pins get a tree buffer midway to their center.
+if {[info exists eco_clock_slew]} {
+  read_mode flow
+  set clock_sized 0
+  set clock_split 0
+  for {set round 0} {$round < 2} {incr round} {
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+      # the macros' and the slices' clock pins have their own limits
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $eco_clock_slew} {
+        set net [get_nets -of_objects $pin]
+        dict lappend nets [get_full_name $net] $pin
+      }
+    }
+    if {![dict size $nets]} {
+      break
+    }
+    dict for {name far_loads} $nets {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![string match BUF* $master]} {
+        puts "eco: clock net $name has [llength $far_loads] pins over [format %.0f $eco_clock_slew] ps, driven by $master, left as it is"
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $cell]
+      $db_inst setDoNotTouch 0
+      if {$master ne $clock_root_buffer} {
+        replace_cell $cell $clock_root_buffer
+        $db_inst setDoNotTouch 1
+        dict set resized [get_full_name $cell] $clock_root_buffer
+        incr clock_sized
+        continue
+      }
+      set driver_slew [get_property $driver slew_max]
+      set wire_slew 0
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set load_x 0.0
+      set load_y 0.0
+      foreach pin $far_loads {
+        set slew [get_property $pin slew_max]
+        set wire_slew [expr {max($wire_slew, sqrt(max(0.0, $slew * $slew - $driver_slew * $driver_slew)))}]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+        set load_x [expr {$load_x + double($pin_x) / [llength $far_loads]}]
+        set load_y [expr {$load_y + double($pin_y) / [llength $far_loads]}]
+      }
+      if {$wire_slew > $eco_clock_slew} {
+        lassign [$db_inst getLocation] x y
+        set location [list [expr {($x + $load_x) / 2 / $units}] [expr {($y + $load_y) / 2 / $units}]]
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $far_loads -location $location \
+          -buffer_name eco_clock_split -net_name eco_clock_split_net
+        incr clock_split
+      } else {
+        puts "eco: clock net $name keeps [llength $far_loads] pins over [format %.0f $eco_clock_slew] ps"
+      }
+      $db_inst setDoNotTouch 1
+    }
+  }
+  puts "eco: clock slew: $clock_sized tree buffers sized up, $clock_split split"
+}
 
 # slew and load
 # A weak driver goes to the L flavour, then to a larger size. Where the wire
@@ -106,7 +178,6 @@ if {[info exists eco_resize]} {
   set eco_moves $eco_resize
 }
 read_mode flow
-set resized {}
 set swapped {}
 for {set round 0} {$round < 6} {incr round} {
   set drivers [overloaded_drivers $slew_target]
@@ -236,6 +307,11 @@ foreach mode {func mbist} {
 # to the resizer's hold repair. Only paths within the core clock are
 # repaired in this session: with both corners loaded, the divided AXI4-Lite
 # clocks take the slow latency at FF too (-452 ps at s_axil_rdata on r31).
+# A scan input that enters a chain at a register of the AXI4-Lite clock is
+# the exception (r32: -45.1 ps at SS and -58.1 ps at FF from scan_in[3] to
+# u_control's request registers, the check left to the reports): its hold is
+# read at SS alone, where the latency is right, and it takes the delay that
+# the margin and eco_hold_fast_allowance ask for there.
 if {[info exists eco_hold_margin]} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -269,6 +345,30 @@ if {[info exists eco_hold_margin]} {
           -buffer_name eco_hold -net_name eco_hold_net
         incr buffered
       }
+      set axil_target [expr {$eco_hold_margin + $eco_hold_fast_allowance}]
+      set axil_paths [find_timing_paths -path_delay min -corner SS -to [get_clocks {axil_clk}] \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $axil_target]
+      foreach path $axil_paths {
+        set pin [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        if {[lindex [split [get_full_name $pin] /] end] ne "SI" || ![$start is_top_level_port]} {
+          continue
+        }
+        set need [expr {$axil_target - [get_property $path slack]}]
+        if {$need > 60} {
+          set cell HB4xp67_ASAP7_75t_R
+        } elseif {$need > 30} {
+          set cell HB2xp67_ASAP7_75t_R
+        } else {
+          set cell HB1xp67_ASAP7_75t_R
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_hold -net_name eco_hold_net
+        puts "eco: $mode round $round, [get_full_name $start] to [get_full_name $pin] at SS [format %.1f [get_property $path slack]] ps, $cell"
+        incr buffered
+      }
       incr delay_cells $buffered
       puts "eco: $mode round $round, $buffered scan inputs took a delay cell ($delay_cells in all)"
       if {$buffered == 0} {
@@ -281,7 +381,11 @@ if {[info exists eco_hold_margin]} {
     read_mode $mode
     set_false_path -hold -from [get_clocks {axil_clk axil_clk_out}]
     set_false_path -hold -to [get_clocks {axil_clk axil_clk_out}]
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    set repair_margin $eco_hold_margin
+    if {[info exists eco_hold_repair_margin]} {
+      set repair_margin $eco_hold_repair_margin
+    }
+    repair_timing -hold -hold_margin $repair_margin -setup_margin 0
   }
 }
 

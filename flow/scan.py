@@ -119,6 +119,80 @@ def drop_unloaded(net):
     odb.dbNet_destroy(net)
 
 
+def distance(a, b):
+    ax, ay = a.getLocation()
+    bx, by = b.getLocation()
+    return abs(ax - bx) + abs(ay - by)
+
+
+def port_ends(flops):
+    """Chain ends taken from the core clock's port registers.
+
+    A chain's first flop is on the path from its scan input and its last on
+    the path to its scan output, so sign-off counts both among the port
+    registers whose clocks must arrive together. Stitched by location alone,
+    r32's top began one chain at a distributor send register on the hash
+    branch (86.7 ps after the port registers' mean at SS) and another at an
+    AXI4-Lite register (scan_in[3], 58.1 ps short of hold at FF). So each
+    chain starts at a register that an input port feeds directly and ends at
+    one that reaches an output port through logic, both of the core clock's
+    ports; those are port registers already. The candidates nearest the scan
+    pins are taken, one pair a chain, and an end is a register with a single
+    load where there are enough of them.
+    """
+    control = setting_list(design, "control_pin_prefixes")
+    names = {i.getName() for i in flops}
+
+    def functional(bterm):
+        return not any(bterm.getName().startswith(prefix) for prefix in control)
+
+    heads = []
+    for inst in flops:
+        net = inst.findITerm("D").getNet()
+        if net is not None and any(b.getIoType() == "INPUT" and functional(b) for b in net.getBTerms()):
+            heads.append(inst)
+    tails = {}
+    for bterm in block.getBTerms():
+        if bterm.getIoType() != "OUTPUT" or not functional(bterm) or bterm.getNet() is None:
+            continue
+        frontier = [bterm.getNet()]
+        seen = set()
+        for _ in range(6):
+            following = []
+            for net in frontier:
+                for iterm in net.getITerms():
+                    if not iterm.isOutputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    if inst.getName() in seen:
+                        continue
+                    seen.add(inst.getName())
+                    if inst.getName() in names:
+                        tails[inst.getName()] = inst
+                    elif not inst.getMaster().isSequential() and not inst.getMaster().isBlock():
+                        following += [it.getNet() for it in inst.getITerms() if it.isInputSignal() and it.getNet()]
+            frontier = following
+    # data registers first: a handshake register's wide output net would
+    # carry the chain's wire too
+    tails = [i for name, i in sorted(tails.items()) if i not in heads]
+    light = [i for i in tails if len([it for it in i.findITerm("QN").getNet().getITerms() if it.isInputSignal()]) <= 1]
+    if len(light) >= chains:
+        tails = light
+    corner = block.findBTerm("scan_in[0]")
+    _, cx, cy = corner.getFirstPinLocation()
+
+    def from_pins(inst):
+        x, y = inst.getLocation()
+        return (abs(x - cx) + abs(y - cy), inst.getName())
+
+    if len(heads) < chains or len(tails) < chains:
+        raise SystemExit(f"scan: {len(heads)} input and {len(tails)} output port registers for {chains} chains")
+    heads = sorted(heads, key=from_pins)[:chains]
+    tails = sorted(tails, key=from_pins)[:chains]
+    print(f"scan: chain ends from the port registers, heads {len(heads)}, tails {len(tails)}")
+    return heads, tails
+
+
 def stitch_chains():
     # chains fan out from the pin corner: flops are cut into equal wedges by
     # angle around the corner, and each chain runs out along one half of its
@@ -134,6 +208,9 @@ def stitch_chains():
         dy = (box.yMin() + box.yMax()) / 2 - cy
         return math.atan2(dy, dx), math.hypot(dx, dy)
 
+    heads, tails = port_ends(flops) if int(design.evalTclString("expr {[info exists scan_port_ends] ? $scan_port_ends : 0}")) else ([], [])
+    chosen = {i.getName() for i in heads + tails}
+    flops = [i for i in flops if i.getName() not in chosen]
     flops.sort(key=lambda i: (polar(i)[0], i.getName()))
     lengths = [len(flops) // chains + (1 if k < len(flops) % chains else 0) for k in range(chains)]
     start = 0
@@ -143,6 +220,14 @@ def stitch_chains():
         half = len(wedge) // 2
         outward = sorted(wedge[:half], key=lambda i: polar(i)[1])
         inward = sorted(wedge[half:], key=lambda i: -polar(i)[1])
+        if heads:
+            head = min(heads, key=lambda i: distance(i, outward[0]))
+            heads.remove(head)
+            tail = min(tails, key=lambda i: distance(i, inward[-1]))
+            tails.remove(tail)
+            outward = [head] + outward
+            inward = inward + [tail]
+            print(f"scan: chain {chain} from {head.getName()} to {tail.getName()}")
         previous = port_net(f"scan_in[{chain}]")
         for flop in outward + inward:
             flop.findITerm("SI").connect(previous)

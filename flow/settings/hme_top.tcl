@@ -61,6 +61,8 @@ set scan_chains 4
 set scan_balance 0.10
 set scan_exclude {u_reset_sync}
 set scan_out_gate AND2x2_ASAP7_75t_R
+# chains start and end at the core clock's port registers (flow/scan.py)
+set scan_port_ends 1
 
 # placement
 # At 0.55 the logic filled the crossing so densely that global routing left
@@ -152,3 +154,17 @@ set clock_balance_routed_rounds 1
 # long wires, and repairs hold on the extracted wires.
 set eco_resize 1
 set eco_hold_margin 10
+# r32's ECO repaired hold at 10 ps on the wires extracted before it, and
+# after the level was routed again 27 endpoints missed hold at FF, those
+# between core registers by up to 24.0 ps (u_stream_input's ready_q to its
+# port_valid_q), so the resizer's repair covers that drift. Scan inputs
+# keep 10 ps, which left none of them short in r32 but the one into an
+# AXI4-Lite register; at 25 ps a trial on r32's routed database put 7,361
+# delay cells on them, against 1,628.
+set eco_hold_repair_margin 25
+# a scan input into an AXI4-Lite register is read at SS alone, and FF read
+# 13 ps less hold than SS on r32's one such path (-58.1 against -45.1 ps)
+set eco_hold_fast_allowance 20
+# register clock pins at SS; sign-off's limit is 60 ps at TT, and r32's
+# worst pin read 100.5 ps at SS against 91.9 ps at TT
+set eco_clock_slew 66
