@@ -703,6 +703,13 @@ is held within each level. The reset synchronizers are not on any chain.
 Every scan output port of the top is driven through an AND with test_mode,
 so that outside scan test the ports hold 0 and the chain ends carry no
 functional path to the south edge.
+Each top chain starts at a register that a core-clock input port feeds and
+ends at one that reaches a core-clock output port, so that its ends add no
+register to those whose clocks sign-off holds together at the ports (run
+r32 had begun one chain at a distributor send register on the hash branch,
+86.7 ps late against the port registers' mean, and another at an AXI4-Lite
+register, 58.1 ps short of hold at its scan input). Between its ends a
+chain runs by location.
 
 Every macro has a collar in its wrapper. mbist_en selects the BIST side of
 the collar's input muxes, and test_mode selects the collar's output bypass,

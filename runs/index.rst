@@ -339,3 +339,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 9 passes, and 0 after 12 passes of the ECO's reroute
      - 243,621 cells routed (top 64,881); IR drop 1.40%; scan flush passes on all 36 chains
      - r32_top_routed_hold.rst
+   * - r33
+     - hme_top
+     - distributor group register and eight read-pointer copies (RTL of 24ebd39), tree balanced once on a global route, chains between port registers, ECO clock-slew pass and 25 ps hold repair margin; synthesis to GDS; whole sign-off run
+     - -109.1 routed, extracted (-80.2 at global route)
+     - -5.54
+     - -0.085 (FF), +21.9 (SS), 1 endpoint at FF
+     - 8 at global route, cleared in detailed routing
+     - 0 after 9 passes, and 0 after 12 passes of the ECO's reroute
+     - 250,026 cells routed (top 71,286); IR drop 1.40%; port skew passes; scan flush passes on all 36 chains
+     - r33_top_group_register.rst

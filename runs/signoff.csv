@@ -1,7 +1,7 @@
 name,figure,value
 hme_slice,bench_mbist_cycles,5146
 hme_slice,bench_query_latency,9
-hme_slice,bench_stripe_cycles,38924
+hme_slice,bench_stripe_cycles,38928
 hme_slice,cell_area_um2,6467.25
 hme_slice,core_area_um2,33471
 hme_slice,die_area_um2,35070.4
@@ -9,24 +9,24 @@ hme_slice,excepted_endpoints,0
 hme_slice,exceptions,9
 hme_slice,hold_slack_ns,0.008053
 hme_slice,period_ns,1
-hme_slice,power_mw,61.2178
+hme_slice,power_mw,61.2172
 hme_slice,setup_slack_ns,0.007168
 hme_slice,synth_cells,34466
 hme_slice,timed_endpoints,47038
 hme_slice,wire_length_um,443407
 hme_top,bench_mbist_cycles,5146
 hme_top,bench_query_latency,9
-hme_top,bench_stripe_cycles,38924
-hme_top,cell_area_um2,9587.74
+hme_top,bench_stripe_cycles,38928
+hme_top,cell_area_um2,10009.1
 hme_top,core_area_um2,176490
 hme_top,die_area_um2,180139
 hme_top,excepted_endpoints,0
 hme_top,exceptions,9
-hme_top,hold_slack_ns,-0.058106
-hme_top,insert_cycles_1080p,1.16772e+06
+hme_top,hold_slack_ns,-8.5e-05
+hme_top,insert_cycles_1080p,1.16784e+06
 hme_top,period_ns,1
-hme_top,power_mw,307.304
-hme_top,setup_slack_ns,-0.205836
-hme_top,synth_cells,43581
-hme_top,timed_endpoints,64715
-hme_top,wire_length_um,696831
+hme_top,power_mw,307.29
+hme_top,setup_slack_ns,-0.109143
+hme_top,synth_cells,44156
+hme_top,timed_endpoints,65687
+hme_top,wire_length_um,702923

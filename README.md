@@ -11,46 +11,47 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![routed top, run r32](runs/images/top_r32_route.png)
+![routed top, run r33](runs/images/top_r33_route.png)
 
-The routed top (run r32): the four slices around the
+The routed top (run r33): the four slices around the
 cross-shaped spine, with the line buffers in the vertical arm and a
 horizontal arm of 40 um.
 
-The design is **not signed off**. The figures below are from the runs named
+The slice `hme_slice` is signed off: its whole run on r30's database and the
+RTL of commit 24ebd39 gave SIGNOFF PASS (27 checks passed). The top, and so
+the design, is **not signed off**. The figures below are from the runs named
 beside them, and runs/ holds their records.
 
 ## Targets
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -147.8 ps at global route and -205.8 ps routed and extracted (r32, sign-off slack, 1,239 endpoints, TNS -125.7 ns; r31 -191.2 ps and -95.5 ns), a miss; the worst paths run between the distributor's send registers through its recent-key filter, on leaves of the hash branch whose clocks come up to 211 ps apart after routing | r25, r32 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -58.1 ps at FF, -56.2 ps at TT and -45.1 ps at SS routed (r32, sign-off slack, 27 to 29 endpoints at FF, 0.31 ns; r31 -80.7 ps over 1,966 endpoints), a miss; the routed ECO repairs hold on the extracted wires, and the few misses left are from its own cells and the routing after it | r25, r32 |
-| flat timing | setup and hold in every mode across both levels | on r32: func -233.2 ps setup at SS (through the scan input wire into u_slice0), -44.7 ps hold at SS and -55.4 ps at FF, mbist -163.5 ps setup, every driver annotated; a miss | `check-flat-timing` on r32 |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,924 = 1,167,720 with the distributor's send registers (r31's and r32's RTL; 30 x 37,131 = 1,113,930 before them) | bench test=workload, r32 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -80.2 ps at global route and -109.1 ps routed and extracted (r33, sign-off slack, 245 endpoints, TNS -5.54 ns; r32 -205.8 ps and -125.7 ns), a miss; the worst paths end at the enables of the pixel row's beat clock gates (a clock-gating check), then -92.8 ps through the distributor's filter compare into its drop count | r25, r33 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -0.085 ps at FF at one scan input, +21.9 ps at SS (r33, sign-off slack; r32 -58.1 ps over 27 endpoints), a miss by less than a picosecond | r25, r33 |
+| flat timing | setup and hold in every mode across both levels | on r33: func -109.1 ps setup at SS, +7.3 ps hold at SS and -0.1 ps at FF, mbist -51.1 ps setup, every driver annotated; a miss (r32: -233.2 ps setup, -55.4 ps hold) | `check-flat-timing` on r33 |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 with the distributor's send and group registers (r33's RTL; 30 x 38,924 with the send registers alone, 30 x 37,131 before them) | bench test=workload, r33 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 243,621 routed (top 64,881, slice 44,685 x 4), a miss; r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r32 |
+| cells | about 112,000 as placed | 250,026 routed (top 71,286, slice 44,685 x 4), a miss; r32 243,621 (top 64,881), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r33 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r32 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,546 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on r28's, r30's, r31's and r32's routed tops, all 36 chains | `check-figures` on r32; `check-scan-slice` on r18; `check-scan-top` on r32 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r33 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,586 to 2,587 flops a chain, each top chain from a query-router port register to a stream-input or merge port register (chains traced in the databases); the shift flush passes on r18's routed slice and on r28's, r30's, r31's, r32's and r33's routed tops, all 36 chains | `check-figures` on r33; `check-scan-slice` on r18; `check-scan-top` on r33 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (r30); top: 433.2 ps and 394.4 ps at the inputs of two ECO split buffers for u_slice0's scan inputs in r32, a miss (r31: 359.0 ps at the 8x8 ring gate's clock pin, which passes in r32) | r30, r32 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.40% on VDD and 1.30% on VSS in r32's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um (r31: 2.93% and 2.88%) | r25, r32 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31, and on r32 its run (about 2 hours 20 minutes on r30) had not finished when these figures were written | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN on r30's database, its whole run repeated on the RTL of r32 (26 checks passed, rtl open, the tool item below); top: SIGNOFF FAIL on r32's database, 24 checks passed (drc, routing, lvs, equiv, structure, gatesim, bench and mutants among them), ir failed only on its stale pending row (1.40%, the row is removed), levels failed on the slice's older run and reads OPEN after the slice's repeated run, slack, clocks and electrical open, each listed in signoff/pending | r32 |
+| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r30, r33); r32's two ECO split buffers at 433.2 and 394.4 ps are gone with the split placed by the block's pin | r30, r33 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.40% on VDD and 1.29% on VSS in r33's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um (r31: 2.93% and 2.88%) | r25, r33 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31, r32 or r33 (the run takes about 2 hours 20 minutes alone, and was not started on r33 for lack of time beside its sign-off runs) | `check-idle-power` on r30 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, its whole run on r30's database and the RTL of commit 24ebd39 (27 checks passed, rtl among them); top: SIGNOFF FAIL on r33's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, ir, levels, bench and mutants among them), electrical failed only on its stale pending row (every item passes; the row is removed), slack and clocks open, each listed in signoff/pending | r33 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
-One item is held open against the sign-off command itself (a pending row
-whose reason starts with 'tool:'): in the slice's whole run the rtl check
-reports 949 of 7,753 registers whose next states differ from the RTL, the
-same count on four different databases (r14, r20, r25 and r30, the last
-two with signoff 1.6d, and r30's again in r31 and r32), while the same check run
-alone on r25's final database (`signoff run signoff/hme_slice.toml --only
-rtl`) passes. That run alone,
-with gatesim and equiv from the whole run, stands in for it.
+The slice's rtl check, held open from r14 to r32 against the sign-off
+command itself (in the slice's whole runs it reported 949 of 7,753
+registers whose next states differed from the RTL, while the same check
+run alone passed), passes in the slice's whole run repeated beside r33 on r30's database (`signoff run
+signoff/hme_slice.toml --record`, signoff 1.6d): 8,064 of 8,084 registers
+proved equal to the RTL and 0 differences in 64 random runs of 20,000
+cycles. Its 'tool:' row is removed.
 
 Known gaps of the testbench: the macro models' clock-edge check, which
 shows that the root gates are closed while STATUS.IDLE is set, runs only in
@@ -75,6 +76,10 @@ cells); the design is neither padded nor cut to meet it. Two distributor
 changes followed the freeze: send registers, from r30's slack report
 (commit 58f1fc0, built in r31), and the lane's code in the recent-key
 ring's order, from a failing dither test (commit 263110a, built in r32).
+For r32's slack report, commit 24ebd39 (built in r33) gave the distributor
+a group register ahead of its choice and the response merge eight copies of
+its read pointer; the top's bench passes all 15 runs on it, and the stripe
+takes 38,928 cycles against 38,924.
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
