@@ -140,7 +140,9 @@ electrical failed, and slack and clocks were open under their rows.
   cycles, so that row is removed.
 
 A run of the electrical check alone on the same database, with the row
-removed (`--only electrical --out build/signoff/r33_electrical`), ELECTRICAL_RESULT
+removed (`--only electrical --out build/signoff/r33_electrical`, 17:15 to
+17:25 UTC), passes 19 of 19 items. The whole run was not repeated, so no
+whole-run verdict of r33 stands without the row.
 
 Own checks on r33
 -----------------

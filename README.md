@@ -40,7 +40,7 @@ beside them, and runs/ holds their records.
 | slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r30, r33); r32's two ECO split buffers at 433.2 and 394.4 ps are gone with the split placed by the block's pin | r30, r33 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.40% on VDD and 1.29% on VSS in r33's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um (r31: 2.93% and 2.88%) | r25, r33 |
 | idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31, r32 or r33 (the run takes about 2 hours 20 minutes alone, and was not started on r33 for lack of time beside its sign-off runs) | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, its whole run on r30's database and the RTL of commit 24ebd39 (27 checks passed, rtl among them); top: SIGNOFF FAIL on r33's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, ir, levels, bench and mutants among them), electrical failed only on its stale pending row (every item passes; the row is removed), slack and clocks open, each listed in signoff/pending | r33 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, its whole run on r30's database and the RTL of commit 24ebd39 (27 checks passed, rtl among them); top: SIGNOFF FAIL on r33's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, ir, levels, bench and mutants among them), electrical failed only on its stale pending row (the row is removed, and electrical run alone then passes 19 of 19; the whole run was not repeated), slack and clocks open, each listed in signoff/pending | r33 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
