@@ -83,8 +83,9 @@ takes 38,928 cycles against 38,924.
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
-threads), 4,370 seconds on the landing of commit 0eb0b23 and 4,874
-seconds on that of commit aba34e3, against an
+threads), 4,370 seconds on the landing of commit 0eb0b23, 4,874
+seconds on that of commit aba34e3 and 5,400 seconds on that of commit
+30f1024, against an
 aim of 20 minutes and a limit of 180. Its longest
 steps are the slice's mutants in bench-slice (3,498 s) and the top's bench
 and coverage (3,165 s and 3,199 s, of which the simulator build of the top
