@@ -176,7 +176,11 @@ Not done
   between a gate high in the tree and an enable register at its leaves, and
   the distributor's filter compare into drop_q (-92.8 ps) is a data path of
   957 ps whose two registers' clocks come 157 ps apart. Neither was
-  repaired here.
+  repaired here. For the first, the registers that drive the beat gates'
+  enables could take their clock from the gates' own level of the tree, as
+  the tree stage already does for the SRAMs' clock pins, or the enables
+  could be decoded a cycle earlier; the second spends 110 to 119 ps in
+  each of two OR5x1 cells of the compare's reduction.
 - Hold: one scan input misses by 0.085 ps at FF; no ECO round followed the
   reroute.
 - The ECO's trial on r32's routed database found no scan input into an
