@@ -37,10 +37,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # the three modes at the functional period.
 switch $mode {
   func {
-    # functional mode: collars and chains off
+    # functional mode: chains off
+    # mbist_en stays free, because the interface lets it change with clk
+    # running. The port reaches registers alone, and its registered copy the
+    # root gate enable, the collars and the slices' table clear.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports mbist_en]
   }
   mbist {
     # memory test: collars take the BIST side, chains off

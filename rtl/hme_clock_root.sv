@@ -2,7 +2,6 @@ module hme_clock_root (
   input  logic       clk,
   input  logic       rst,
   input  logic       test_mode,
-  input  logic       mbist_en,
   input  logic       gate_enable,
   output logic [3:0] clk_slice,
   output logic       clk_hash,
@@ -11,17 +10,15 @@ module hme_clock_root (
   output logic       axil_clk
 );
 
-  logic root_enable;
   logic axil_open;
 
-  assign root_enable = gate_enable | mbist_en;
-  assign hash_enable = root_enable;
+  assign hash_enable = gate_enable;
 
   // root gates
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     hme_clock_gate u_gate (
       .clk(clk),
-      .enable(root_enable),
+      .enable(gate_enable),
       .test_enable(test_mode),
       .gated_clk(clk_slice[slice])
     );
@@ -29,14 +26,14 @@ module hme_clock_root (
 
   hme_clock_gate u_hash_gate (
     .clk(clk),
-    .enable(root_enable),
+    .enable(gate_enable),
     .test_enable(test_mode),
     .gated_clk(clk_hash)
   );
 
   hme_clock_gate u_query_gate (
     .clk(clk),
-    .enable(root_enable),
+    .enable(gate_enable),
     .test_enable(test_mode),
     .gated_clk(clk_query)
   );

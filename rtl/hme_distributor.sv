@@ -29,8 +29,15 @@ module hme_distributor #(
   import hme_pkg::*;
 
   localparam int LANES = 2 * POSITIONS_PER_CYCLE;
+  localparam int COUNT_BITS = $clog2(LANES + 1);
+  localparam int SUM_BITS = $clog2(2 * LANES + 1);
   localparam int CREDIT_BITS = $clog2(INS_CREDITS + 1);
   localparam int HISTORY = 4;
+
+  // outcome increments: eight send places and the lanes' drops
+  if (2 * SLICES + LANES > 15 || LANES > 7) begin : g_width_check
+    $error("hme_distributor: the outcome increments are too narrow for %0d lanes", LANES);
+  end
 
   // held insertion, the slot is added when it is sent
   typedef struct packed {
@@ -178,8 +185,8 @@ module hme_distributor #(
     logic [LANES-1:0]       held_second;
     logic [LANES-1:0]       arrival_first;
     logic [LANES-1:0]       arrival_second;
-    logic [2:0]             held_count;
-    logic [2:0]             offer_count;
+    logic [COUNT_BITS-1:0]  held_count;
+    logic [COUNT_BITS-1:0]  offer_count;
     logic [1:0]             budget;
     logic                   slot0_held;
     logic                   slot0_arrival;
@@ -221,39 +228,39 @@ module hme_distributor #(
 
     // order within the held places and within the arrivals
     always_comb begin
-      logic [2:0] held_before;
-      logic [2:0] arrived_before;
+      logic [COUNT_BITS-1:0] held_before;
+      logic [COUNT_BITS-1:0] arrived_before;
       held_before = '0;
       arrived_before = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        held_first[lane] = slice_held[lane] & (held_before == 3'd0);
-        held_second[lane] = slice_held[lane] & (held_before == 3'd1);
-        arrival_first[lane] = slice_arrive[lane] & (arrived_before == 3'd0);
-        arrival_second[lane] = slice_arrive[lane] & (arrived_before == 3'd1);
-        held_before = held_before + 3'(slice_held[lane]);
-        arrived_before = arrived_before + 3'(slice_arrive[lane]);
+        held_first[lane] = slice_held[lane] & (held_before == COUNT_BITS'(0));
+        held_second[lane] = slice_held[lane] & (held_before == COUNT_BITS'(1));
+        arrival_first[lane] = slice_arrive[lane] & (arrived_before == COUNT_BITS'(0));
+        arrival_second[lane] = slice_arrive[lane] & (arrived_before == COUNT_BITS'(1));
+        held_before = held_before + COUNT_BITS'(slice_held[lane]);
+        arrived_before = arrived_before + COUNT_BITS'(slice_arrive[lane]);
       end
-      any_arrival = arrived_before != 3'd0;
-      two_arrivals = arrived_before >= 3'd2;
+      any_arrival = arrived_before != COUNT_BITS'(0);
+      two_arrivals = arrived_before >= COUNT_BITS'(2);
     end
 
     always_comb begin
       held_count = '0;
       offer_count = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        held_count = held_count + 3'(slice_held[lane]);
-        offer_count = offer_count + 3'(slice_offer[lane]);
+        held_count = held_count + COUNT_BITS'(slice_held[lane]);
+        offer_count = offer_count + COUNT_BITS'(slice_offer[lane]);
       end
     end
 
     // The two send places go to the held insertions first, then to the
     // arrivals of the group register. Everything here is a register, so
     // the choice starts from registers.
-    assign slot0_held = budget != 2'd0 && held_count != 3'd0;
-    assign slot0_arrival = budget != 2'd0 && held_count == 3'd0;
-    assign slot1_held = budget == 2'd2 && held_count >= 3'd2;
-    assign slot1_first = budget == 2'd2 && held_count == 3'd1;
-    assign slot1_second = budget == 2'd2 && held_count == 3'd0;
+    assign slot0_held = budget != 2'd0 && held_count != COUNT_BITS'(0);
+    assign slot0_arrival = budget != 2'd0 && held_count == COUNT_BITS'(0);
+    assign slot1_held = budget == 2'd2 && held_count >= COUNT_BITS'(2);
+    assign slot1_first = budget == 2'd2 && held_count == COUNT_BITS'(1);
+    assign slot1_second = budget == 2'd2 && held_count == COUNT_BITS'(0);
 
     assign sent[0] = slot0_held | (slot0_arrival & any_arrival);
     assign sent[1] = slot1_held | (slot1_first & any_arrival) | (slot1_second & two_arrivals);
@@ -366,20 +373,20 @@ module hme_distributor #(
     // it, which keeps the filter compare off the ready path. A dropped
     // insertion can only leave more room, so the estimate is safe.
     always_comb begin
-      logic [2:0] wanted;
-      logic [2:0] leaving;
-      logic [2:0] waiting;
+      logic [SUM_BITS-1:0] wanted;
+      logic [SUM_BITS-1:0] leaving;
+      logic [SUM_BITS-1:0] waiting;
       logic [CREDIT_BITS-1:0] credits_left;
       logic [1:0] next_budget;
-      wanted = held_count + offer_count;
-      leaving = (wanted > 3'(budget)) ? 3'(budget) : wanted;
+      wanted = SUM_BITS'(held_count) + SUM_BITS'(offer_count);
+      leaving = (wanted > SUM_BITS'(budget)) ? SUM_BITS'(budget) : wanted;
       waiting = wanted - leaving;
       credits_left = credits_free - CREDIT_BITS'(leaving) + CREDIT_BITS'(returned);
       if (credits_left >= 2)
         next_budget = 2'd2;
       else
         next_budget = credits_left[1:0];
-      room[slice] = waiting <= {1'b0, next_budget};
+      room[slice] = waiting <= SUM_BITS'(next_budget);
     end
   end
 

@@ -8,6 +8,7 @@ module hme_run_control (
   output logic       clear,
   output logic       clearing,
   output logic       gate_enable,
+  output logic       mbist_mode,
   output logic       ports_enable,
   output logic       status_idle
 );
@@ -16,6 +17,8 @@ module hme_run_control (
   logic mbist_leave;
   logic clear_pulse_q;
   logic gates_open_q;
+  logic gates_open_next;
+  logic root_open_q;
   logic [3:0] busy_seen_q;
   logic clear_done;
 
@@ -30,8 +33,11 @@ module hme_run_control (
       clear_pulse_q <= mbist_leave;
   end
 
-  // Leaving MBIST resets the top datapath for one cycle. The slices see
-  // mbist_en fall themselves and start the same table clear as after reset.
+  // Every MBIST user, the slices too, takes mbist_en from this register, so
+  // that its change is timed from the port. Leaving MBIST resets the top
+  // datapath for one cycle, and the slices start the same table clear as
+  // after reset when they see the registered copy fall.
+  assign mbist_mode = mbist_q;
   assign clear = rst | clear_pulse_q;
 
   // table clear
@@ -49,11 +55,18 @@ module hme_run_control (
   end
 
   // root gates and port readies
+  // The root gates' enable is a register of its own that also holds them
+  // open in MBIST, so the port never reaches a gate's enable pin.
+  assign gates_open_next = mbist_leave | clearing | ctrl_enable | (gates_open_q & ~drained);
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       gates_open_q <= 1'b1;
-    else
-      gates_open_q <= mbist_leave | clearing | ctrl_enable | (gates_open_q & ~drained);
+      root_open_q <= 1'b1;
+    end else begin
+      gates_open_q <= gates_open_next;
+      root_open_q <= gates_open_next | mbist_en;
+    end
   end
 
   // The port readies are registered after this, so they rise one cycle after
@@ -63,7 +76,7 @@ module hme_run_control (
   // The gates open on the first clock edge of a reset, because every
   // flip-flop behind them resets synchronously. The reset net itself stays
   // off the gate enables, since its buffer tree is too slow for them.
-  assign gate_enable = gates_open_q;
+  assign gate_enable = root_open_q;
   assign status_idle = ~gates_open_q;
 
 endmodule

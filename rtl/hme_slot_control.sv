@@ -145,8 +145,9 @@ module hme_slot_control (
   assign reference_open = state_q == RUN;
   assign grant = state_q == GRANT;
   assign stream_open = (state_q == IDLE) | (state_q == RUN) | (state_q == GRANT) | ((state_q == RETIRE) & ~start_pending_q);
-  assign scrubbing = (state_q == SCRUB_REQUEST) | (state_q == SCRUB_WAIT);
+  assign scrubbing = state_q == SCRUB_WAIT;
   assign in_reference = (state_q == RUN) | (state_q == GRANT);
-  assign quiet = (state_q == IDLE) | (state_q == RUN) | (state_q == GRANT);
+  // ref_start is a pulse to the gated hash pipeline and distributor
+  assign quiet = ((state_q == IDLE) | (state_q == RUN) | (state_q == GRANT)) & ~ref_start;
 
 endmodule

@@ -15,6 +15,7 @@ module hme_stream_input (
   output logic        start_seen,
   output logic        first_beat,
   output logic        empty,
+  output logic        start_pending,
   output logic        beat_valid,
   output logic [31:0] beat_data,
   output logic        beat_last,
@@ -72,6 +73,7 @@ module hme_stream_input (
   assign beat_data = data_q[read_index_q];
   assign beat_last = last_q[read_index_q];
   assign empty = (count_q == 2'd0) & ~regular;
+  assign start_pending = start_seen | start_held_q;
 
   // A beat after the end of the reference is ignored, so the buffer is
   // emptied when the hash pipeline reports the end.

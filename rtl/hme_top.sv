@@ -56,6 +56,7 @@ module hme_top #(
   logic       clear;
   logic       clearing;
   logic       gate_enable;
+  logic       mbist_mode;
   logic       ports_enable;
   logic       status_idle;
   logic [3:0] clk_slice;
@@ -69,6 +70,10 @@ module hme_top #(
   logic        ctrl_enable;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
+  logic [11:0] frame_width_q;
+  logic [11:0] frame_height_q;
+  logic [11:0] start_width_q;
+  logic [11:0] start_height_q;
   logic        tlast_error;
   logic [3:0]  written_inc;
   logic [3:0]  duplicate_inc;
@@ -90,6 +95,7 @@ module hme_top #(
   logic        start_seen;
   logic        first_beat;
   logic        stream_empty;
+  logic        start_pending;
   logic        beat_valid;
   logic [31:0] beat_data;
   logic        beat_last;
@@ -161,7 +167,6 @@ module hme_top #(
     .clk(clk),
     .rst(rst),
     .test_mode(test_mode),
-    .mbist_en(mbist_en),
     .gate_enable(gate_enable),
     .clk_slice(clk_slice),
     .clk_hash(clk_hash),
@@ -182,13 +187,15 @@ module hme_top #(
     .clear(clear),
     .clearing(clearing),
     .gate_enable(gate_enable),
+    .mbist_mode(mbist_mode),
     .ports_enable(ports_enable),
     .status_idle(status_idle)
   );
 
-  // The gates close only when no port can take a transfer and nothing is
-  // left anywhere behind the ports, so no gated register holds a pulse.
-  assign drained = ~s_pix_tready & ~qry_ready & stream_empty & ~hash_busy & distributor_idle
+  // The gates close only when no port can take a transfer, nothing is left
+  // anywhere behind the ports and the ungated control has no start beat,
+  // scrub request or reference start still to pass behind them.
+  assign drained = ~s_pix_tready & ~qry_ready & stream_empty & ~start_pending & ~hash_busy & distributor_idle
                  & queries_drained & slots_quiet & ~(|ctl_busy);
 
   assign retired = stream_empty & ~hash_busy & distributor_idle;
@@ -231,7 +238,7 @@ module hme_top #(
     .cap_inc(cap_inc),
     .replace_inc(replace_inc),
     .flat_inc(flat_inc),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .bist_valid(bist_valid),
     .bist_write(bist_write),
     .bist_addr(bist_addr),
@@ -258,6 +265,7 @@ module hme_top #(
     .start_seen(start_seen),
     .first_beat(first_beat),
     .empty(stream_empty),
+    .start_pending(start_pending),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),
@@ -286,6 +294,18 @@ module hme_top #(
     .quiet(slots_quiet)
   );
 
+  // frame of the reference
+  // A start beat is handled in the cycle after its transfer, so FRAME is
+  // registered first and the start takes the value in force at the transfer.
+  always_ff @(posedge clk) begin
+    frame_width_q <= frame_width;
+    frame_height_q <= frame_height;
+    if (start_seen) begin
+      start_width_q <= frame_width_q;
+      start_height_q <= frame_height_q;
+    end
+  end
+
   // line buffer bist bus register
   always_ff @(posedge clk_hash) begin
     line_bist_write <= bist_write;
@@ -308,8 +328,8 @@ module hme_top #(
     .core_clk(clk),
     .hash_enable(hash_enable),
     .rst(clear),
-    .frame_width(frame_width),
-    .frame_height(frame_height),
+    .frame_width(start_width_q),
+    .frame_height(start_height_q),
     .ref_start(ref_start),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -326,7 +346,7 @@ module hme_top #(
     .ins_target(ins_target),
     .ins_code(ins_code),
     .flat(flat),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .test_mode(test_mode),
     .bist_valid(line_bist_valid),
     .bist_write(line_bist_write),
@@ -519,7 +539,7 @@ module hme_top #(
     .bist_background(slice_bist_background[0]),
     .bist_clear(slice_bist_clear[0]),
     .bist_fail(slice_fail[0]),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[4 +: 8]),
@@ -554,7 +574,7 @@ module hme_top #(
     .bist_background(slice_bist_background[1]),
     .bist_clear(slice_bist_clear[1]),
     .bist_fail(slice_fail[1]),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[12 +: 8]),
@@ -589,7 +609,7 @@ module hme_top #(
     .bist_background(slice_bist_background[2]),
     .bist_clear(slice_bist_clear[2]),
     .bist_fail(slice_fail[2]),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[20 +: 8]),
@@ -624,7 +644,7 @@ module hme_top #(
     .bist_background(slice_bist_background[3]),
     .bist_clear(slice_bist_clear[3]),
     .bist_fail(slice_fail[3]),
-    .mbist_en(mbist_en),
+    .mbist_en(mbist_mode),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[28 +: 8]),
