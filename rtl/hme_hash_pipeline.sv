@@ -103,6 +103,7 @@ module hme_hash_pipeline #(
   logic [4:0]              intake_stripe;
   logic [10:0]             intake_row;
   logic [4:0]              intake_beat;
+  logic [BEATS-1:0]        intake_select;
   logic [3:0]              intake_sequence;
 
   logic                    front_active;
@@ -142,6 +143,16 @@ module hme_hash_pipeline #(
   assign intake_allowed = intake_sequence == front_sequence || front_group > release_group;
   assign beat_ready = !intake_active || intake_allowed;
   assign beat_accept = beat_valid && intake_active && intake_allowed;
+
+  // intake_select is intake_beat decoded, for the pixel row's beat gates
+  always_ff @(posedge clk) begin
+    if (rst)
+      intake_select <= '0;
+    else if (ref_start)
+      intake_select <= BEATS'(1);
+    else if (beat_accept)
+      intake_select <= {intake_select[BEATS-2:0], intake_select[BEATS-1]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,6 +209,7 @@ module hme_hash_pipeline #(
     .test_mode     (test_mode),
     .beat_write    (beat_accept),
     .beat_index    (intake_beat),
+    .beat_select   (intake_select),
     .beat_data     (beat_data),
     .first_row     (intake_row == 11'd0),
     .group_select  (front_select),

@@ -8,6 +8,7 @@ module hme_pixel_row #(
   input  logic                   test_mode,
   input  logic                   beat_write,
   input  logic [4:0]             beat_index,
+  input  logic [19:0]            beat_select,
   input  logic [31:0]            beat_data,
   input  logic                   first_row,
   input  logic [GROUPS-1:0]      group_select,
@@ -53,12 +54,16 @@ module hme_pixel_row #(
   end
 
   // beat intake, one clock gate for the columns of each beat
+  // The gate opens while its beat is the next one to arrive, from a
+  // register, because the gates sit high in the clock tree and an enable
+  // through the intake's compare missed their check (run r33). The columns
+  // then take the beat only when it is written.
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
     logic beat_clk;
 
     hme_clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (hash_enable && beat_write && beat_index == 5'(beat)),
+      .enable     (hash_enable && beat_select[beat]),
       .test_enable(test_mode),
       .gated_clk  (beat_clk)
     );
@@ -68,15 +73,17 @@ module hme_pixel_row #(
     logic [3:1]      equal;
 
     always_ff @(posedge beat_clk) begin
-      stored <= new_beat;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (first_row || !same_as_above[lane])
-          run[lane] <= 4'd0;
-        else if (run[lane] != 4'd15)
-          run[lane] <= run[lane] + 4'd1;
+      if (beat_write) begin
+        stored <= new_beat;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (first_row || !same_as_above[lane])
+            run[lane] <= 4'd0;
+          else if (run[lane] != 4'd15)
+            run[lane] <= run[lane] + 4'd1;
+        end
+        for (int lane = 1; lane < 4; lane++)
+          equal[lane] <= new_beat[lane-1] == new_beat[lane];
       end
-      for (int lane = 1; lane < 4; lane++)
-        equal[lane] <= new_beat[lane-1] == new_beat[lane];
     end
 
     assign beat_pixels[beat] = stored;
@@ -92,7 +99,8 @@ module hme_pixel_row #(
 
       // compared with the last pixel of the previous beat
       always_ff @(posedge beat_clk)
-        across <= last_byte == new_beat[0];
+        if (beat_write)
+          across <= last_byte == new_beat[0];
 
       assign next_equal[4*beat-1 +: 4] = {equal, across};
     end

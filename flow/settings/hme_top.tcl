@@ -6,6 +6,9 @@ set synth_top_files [list rtl/hme_pkg.sv]
 set synth_exclude_files {}
 set synth_blackboxes {hme_slice}
 set synth_clock_ps 1000
+# The distributor's filter compare spent 110 to 119 ps in each of two
+# OR5x1 cells of its reduction on r33's second-worst setup path (-92.8 ps).
+lappend dont_use OR5x1_ASAP7* OR5x2_ASAP7*
 
 # hardened views
 set block_lefs [list $::env(OUT_DIR)/../hme_slice/views/hme_slice.lef]
@@ -153,7 +156,8 @@ set clock_balance_routed_rounds 1
 # already of the L flavour. The ECO now also sizes drivers up and splits
 # long wires, and repairs hold on the extracted wires.
 set eco_resize 1
-set eco_hold_margin 10
+# r33 missed hold by 0.085 ps at FF at one scan input after the reroute
+set eco_hold_margin 12
 # r32's ECO repaired hold at 10 ps on the wires extracted before it, and
 # after the level was routed again 27 endpoints missed hold at FF, those
 # between core registers by up to 24.0 ps (u_stream_input's ready_q to its
@@ -166,5 +170,6 @@ set eco_hold_repair_margin 25
 # 13 ps less hold than SS on r32's one such path (-58.1 against -45.1 ps)
 set eco_hold_fast_allowance 20
 # register clock pins at SS; sign-off's limit is 60 ps at TT, and r32's
-# worst pin read 100.5 ps at SS against 91.9 ps at TT
-set eco_clock_slew 66
+# worst pin read 100.5 ps at SS against 91.9 ps at TT. At 66 ps two pins of
+# r33 were left at 60.5 ps at TT after the reroute.
+set eco_clock_slew 60
