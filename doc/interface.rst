@@ -156,9 +156,12 @@ Every input is sampled and every output launched on the rising edge of
      - south
      - chain outputs
 
-test_mode, scan_en and mbist_en are static. They change only while the
-engine is idle or in reset. The AXI4-Lite channels have no AxPROT, which
-the register block would not use.
+test_mode, scan_en and mbist_en change only while the engine is idle
+(STATUS.IDLE set) or in reset. mbist_en may change with clk running. It is
+sampled on clk like the other inputs, and the engine is in MBIST mode from
+the first clk edge after mbist_en rises until the first clk edge after it
+falls. The AXI4-Lite channels have no AxPROT, which the register block would
+not use.
 
 Pixel stream
 ------------

@@ -206,17 +206,20 @@ Reference slots
 The four slots have an age order and a live bit each. The slot control in the
 top level runs a reference as follows.
 
-1. A beat with s_pix_tuser set starts a reference. If a reference is still in
-   progress, it ends there, and only positions whose blocks lie in stripe
-   rows that were complete before the start are inserted. FLAT_COUNT counts
-   only such positions, and the cut row does not set ERROR.TLAST. The engine holds the beat and the stream is not
-   ready until step 4.
+1. A beat with s_pix_tuser set starts a reference, which takes its width and
+   height from FRAME as it stands when that beat is transferred. If a
+   reference is still in progress, it ends there, and only positions whose
+   blocks lie in stripe rows that were complete before the start are
+   inserted. FLAT_COUNT counts only such positions, and the cut row does not
+   set ERROR.TLAST. The engine holds the beat and the stream is not ready
+   until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
 3. The new reference takes the lowest slot that has never held a reference
-   since the table was cleared, else the oldest slot. That slot is made not live, and
-   every slice scrubs it: its entries are emptied, and nodes left empty are
-   unlinked and freed. STATUS.REF_DONE is cleared.
+   since the table was cleared, else the oldest slot. At one clock edge that
+   slot becomes the current slot and is made not live, STATUS.REF_DONE is
+   cleared, and STATUS.SCRUBBING is set. Every slice then scrubs the slot:
+   its entries are emptied, and nodes left empty are unlinked and freed.
 4. When the scrub is done in every slice, the slot becomes the newest, and
    the starting beat, which the engine has held, is taken as the first beat
    of the reference.
@@ -579,13 +582,29 @@ after a reset or after MBIST, in MBIST mode, and in scan test mode (through
 the gate's test enable). Because slice flip-flops have synchronous resets,
 the gates are forced open from the first clock edge of a reset until the
 reset has reached every slice and the clear has finished, whatever
-CTRL.ENABLE holds. The gate enables come from one register, never from the
-reset net, whose buffer tree is too slow for them.
+CTRL.ENABLE holds. The gate enables come from one register of the run
+control, which also holds the gates open in MBIST mode. The root gates'
+clock pins are as early as the tree below them is deep, so neither the reset
+net nor a port reaches their enable.
 
 The port registers and their handshakes stay on the ungated clock. When
-ENABLE is cleared, the ports drop ready, the pipeline, the slices and the
-reorder buffer drain, and only then do the gates close and STATUS.IDLE rise.
-When ENABLE is set, the gates open before the readies rise.
+ENABLE is cleared, the ports drop ready and the engine drains. The gates
+close only when no port can take a transfer and nothing is left that the
+ungated logic must still pass behind them: no beat in the stream input,
+whether in its port register or held there as a start beat, no work in the
+hash pipeline, the distributor, the slices or the query path, and no
+retirement, scrub or reference-start pulse in the slot control. STATUS.IDLE
+rises one cycle after they close. It is taken from the run state without the
+MBIST term, so it can be set in MBIST mode with the gates open. When ENABLE
+is set, the gates open before the readies rise.
+
+The run control takes mbist_en into a register at every clk edge, and every
+MBIST user takes that copy: the collars, the slices, which start their table
+clear when it falls, the BIST controller and the register file. The root
+gate register and the port ready registers take the pin itself. The
+interface lets mbist_en change with clk running, so the functional mode
+holds only test_mode and scan_en by case analysis, and sign-off times
+mbist_en from its port to those registers.
 
 The hash pipeline has gates of its own for the pixel row's beats, the
 running state rings, the B8 window's write phases and the issue, pair and
@@ -643,10 +662,6 @@ slice's tap still leads by too little, the registers that drive it are
 delayed by a chain of their own, and a line buffer that leads by too much
 gets a chain at its clock pins.
 
-The root gates' clock pins are as early as the tree below them is deep, so
-their enable comes from one register and never through the
-reset net.
-
 Resets
 ------
 
@@ -687,7 +702,7 @@ Modes and test
      - held
    * - func
      - clk 1.0 ns, axil_clk 2.0 ns
-     - test_mode 0, scan_en 0, mbist_en 0
+     - test_mode 0, scan_en 0 (mbist_en low, timed from its port)
    * - mbist
      - clk 1.0 ns, axil_clk 2.0 ns
      - mbist_en 1, test_mode 0, scan_en 0
@@ -850,6 +865,6 @@ The RTL is frozen from the commit that moved the hash pipeline's gates onto
 ``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
 sign-off report, a review case or a failing test, and its commit names it.
 Changes after the freeze with their reasons are named in their commits; the
-last two, for run r33, are the distributor's group register and the copies
+two for run r33 are the distributor's group register and the copies
 of the response merge's read pointer (see Slice pipeline and Query result),
 both for run r32's slack report.
