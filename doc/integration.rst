@@ -9,26 +9,33 @@ specification (doc/plan.rst).
 Hand-off views
 --------------
 
-``make signoff`` rebuilds every level from the checkout and writes the views
-below. The slice views are used by the top and are not needed by the chip.
+``make handoff`` writes the views below into build/handoff/hme_top/, and
+``make signoff`` ends with it after rebuilding every level from the
+checkout. It writes the slice's views into build/handoff/hme_slice/ too,
+which the top uses and the chip does not need.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in build/handoff/hme_top/
    * - layout
-     - build/hme_top/final.gds
+     - final.gds
    * - abstract
-     - build/hme_top/views/hme_top.lef
-   * - timing, one file per corner (SS, TT, FF)
-     - build/hme_top/views/hme_top_SS.lib and the others
+     - hme_top.lef
+   * - timing, one library a corner
+     - hme_top_SS.lib, hme_top_TT.lib, hme_top_FF.lib
    * - netlist
-     - build/hme_top/final.v
-   * - parasitics
-     - build/hme_top/final.spef
-   * - constraints by mode
-     - constraints/hme_top.sdc (SIGNOFF_MODE func, mbist or shift)
+     - final.v
+   * - parasitics, one file a corner
+     - final_SS.spef, final_FF.spef
+   * - constraints, one file a mode
+     - hme_top_func.sdc, hme_top_mbist.sdc, hme_top_shift.sdc
+
+Each SDC is written by the timing tool from the routed database, with
+propagated clocks, and reads without the project's scripts. Its port delays
+are referred to the clock pin of the register whose arrival at SS is
+nearest the registers' mean.
 
 The SRAM timing views of the kit are typical only. Every figure that rests
 on them carries a 10% derate and is an estimate.
@@ -58,8 +65,8 @@ Reset and start-up
 ------------------
 
 1. Hold ``rst_n`` and ``s_axil_aresetn`` low while ``clk`` runs.
-2. Release ``rst_n``. The table clears in about 260 cycles, and s_axil_aclk
-   starts within four cycles.
+2. Release ``rst_n``. The table clear ends 256 to 280 cycles later, and
+   s_axil_aclk starts within four cycles.
 3. Release ``s_axil_aresetn`` after at least two s_axil_aclk rising edges.
 4. Write FRAME, then CTRL.ENABLE, and start the pixel stream with
    s_pix_tuser on the first beat.

@@ -177,9 +177,16 @@ s_pix_tready is low:
 - while the core is in reset, and until the table clear after a reset or
   after MBIST has finished,
 - while CTRL.ENABLE is clear,
+- in MBIST mode,
 - from a beat with s_pix_tuser until the previous reference has retired and
-  the new slot has been scrubbed (256 to about 750 cycles),
+  the new slot has been scrubbed,
 - while the hash pipeline or the distributor is full.
+
+The wait after a beat with s_pix_tuser is at least 256 cycles, one for each
+word of a bank. Its upper end depends on the insertions of the previous
+reference that have still to retire, on the number of nodes linked in the
+slices, which the scrub reads through each slice's one chain store port, and
+on query traffic, which the banks serve ahead of the scrub.
 
 The beat that carries s_pix_tuser is transferred like any other. The engine
 holds it in its input buffer, with s_pix_tready low, until the scrub is done,
@@ -189,9 +196,10 @@ Queries and candidates
 ----------------------
 
 A query is transferred with qry_valid and qry_ready high. qry_ready is low
-while the core is in reset or the table is being cleared, while CTRL.ENABLE
-is clear, and while eight queries are outstanding. A query is outstanding
-from its transfer until its response is transferred.
+only while the core is in reset or the table is being cleared, while
+CTRL.ENABLE is clear, in MBIST mode, and while eight queries are
+outstanding. A query is outstanding from its transfer until its response is
+transferred.
 
 Each query gets exactly one response, in query order. cand_valid stays high
 and cand_count and cand_data stay unchanged until cand_ready is high. Without
@@ -208,7 +216,8 @@ Registers
 Addresses are byte offsets. Bits 1:0 of an address are ignored. A read of an
 address that is not listed returns zero with SLVERR, and a write to it is
 ignored with SLVERR. A write to a read-only register is ignored with OKAY.
-wstrb selects the bytes written.
+wstrb selects the bytes written. Bits that no field names read as zero, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +241,21 @@ wstrb selects the bytes written.
      - STATUS
      - RO
      - 0x4, then 0x1
-     - bit 0 IDLE, bit 1 REF_DONE, bit 2 CLEARING, bit 3 SCRUBBING, bit 4
-       IN_REFERENCE, bits 9:8 current slot, bits 15:12 live slots
+     - - bit 0 IDLE
+       - bit 1 REF_DONE, set when the last insertion of a reference has
+         retired in every slice, cleared when the next reference's scrub
+         starts
+       - bit 2 CLEARING
+       - bit 3 SCRUBBING, set from the cycle in which bits 9:8, bits 15:12
+         and REF_DONE change for the new reference until its slot's scrub is
+         done in every slice
+       - bit 4 IN_REFERENCE, set from the end of the new slot's scrub until
+         the hash pipeline has passed the reference's last positions to the
+         distributor or a start beat cuts the reference. CTRL.ENABLE does not
+         change it
+       - bits 9:8 current slot: the slot being scrubbed or inserted, and
+         after a reference's end its slot
+       - bits 15:12 live slots
    * - 0x00C
      - ERROR
      - W1C
@@ -273,7 +295,7 @@ wstrb selects the bytes written.
      - MBIST_CTRL
      - WO
      - 0
-     - bit 0 START, taken only while mbist_en is high
+     - bit 0 START, taken only in MBIST mode. Reads as zero
    * - 0x044
      - MBIST_STATUS
      - RO
@@ -291,24 +313,37 @@ wstrb selects the bytes written.
      - fail bits of macros 32 to 43 in bits 11:0
 
 STATUS reads 0x4 (CLEARING) while the table is cleared after a reset, and
-0x1 (IDLE) once the clear has finished with ENABLE clear. The counters are 32
-bits and wrap. They count an event up to two cycles
-after it, and STATUS.IDLE waits for the counts. RC means that a write of any value clears
-the counter. FRAME takes effect when the next start beat is transferred, and a value
-outside 16 to 2048 is stored as the nearer bound. STATUS.IDLE is set one cycle after the
-root clock gates close, which they do once ENABLE is clear and the engine has
-drained. After a reset or MBIST it therefore rises one cycle after
-STATUS.CLEARING falls, and a read in between shows both bits clear. MBIST_FAIL0, MBIST_FAIL1 and MBIST_STATUS keep
-their values after MBIST mode is left, until the next core reset or START.
+0x1 (IDLE) once the clear has finished with ENABLE clear. STATUS.IDLE is
+set one cycle after the root clock gates close, which they do once ENABLE is
+clear and the engine has drained. After a reset or MBIST it therefore rises
+one cycle after STATUS.CLEARING falls, and a read in between shows both bits
+clear. In MBIST mode the root gates are open whatever IDLE shows.
+
+The counters are 32 bits and wrap. They count an event up to two cycles
+after it, and STATUS.IDLE waits for the counts. RC means that any write,
+whatever its data and wstrb, clears the whole counter. An event that the
+counter takes in the cycle of the write is kept.
+
+A reference takes FRAME as it stands at the clk edge at which its start beat
+is transferred. A write that the register file takes at or after that edge
+applies from the next start beat. A value outside 16 to 2048 is stored as
+the nearer bound.
+
+MBIST_FAIL0, MBIST_FAIL1 and MBIST_STATUS keep their values after MBIST mode
+is left, until the next core reset or START.
 
 AXI4-Lite
 ---------
 
-The interface serves one transaction at a time. AWREADY and WREADY are
-given together once both channels are valid. When a read and a write are
-both waiting, the read is served first and returns the value before the
-write. A read returns the register as it stands when the register file
-takes the request, so a read that follows a write returns the written value.
+The interface serves one transaction at a time. When ARVALID is high at an
+s_axil_aclk edge at which the interface is idle (ARREADY high), the read is
+taken, whatever the write channels hold. A read and a write that are both
+waiting at such an edge are therefore served read first, and the read
+returns the value before the write. A write is taken when AWVALID and WVALID
+are both high at such an edge with ARVALID low. AWREADY and WREADY then rise
+together, and the write completes before a read that arrives later. A read
+returns the register as it stands when the register file takes the request,
+so a read that follows a write returns the written value.
 From the first s_axil_aclk edge at which s_axil_aresetn is low until it is
 released, s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid and
 s_axil_rvalid are low. The interface ignores its inputs while the reset is
@@ -342,7 +377,9 @@ Where requests meet
    * - AXI4-Lite read and write of one register in one cycle
      - the read is served first and returns the old value.
    * - ENABLE cleared in mid-traffic
-     - s_pix_tready and qry_ready fall within two cycles. Accepted beats and
+     - s_pix_tready and qry_ready are low from the second clk edge after the
+       edge of the CTRL write's address and data handshake. A beat or query
+       can be transferred at that edge, and none after it. Accepted beats and
        queries are processed, and outstanding responses are given as
        cand_ready allows. The root clock gates close when all of it has
        drained, and STATUS.IDLE rises one cycle later. The reference stays
@@ -366,19 +403,24 @@ Resets
      - what happens
      - first access after it
    * - rst_n asserted
-     - every core flip-flop resets, the root gates are forced open, the
-       AXI4-Lite clock pauses, s_pix_tready, qry_ready and cand_valid fall,
-       and the reorder buffer and all queries and insertions in flight are
-       lost
+     - every core flip-flop resets, the root gates are forced open,
+       s_pix_tready, qry_ready and cand_valid fall, and the reorder buffer
+       and all queries and insertions in flight are lost. s_axil_aclk gives
+       at most one more edge, at the first clk edge of the reset, and then
+       pauses. A transaction taken at that edge is in
+       flight across the reset
      - none: no port accepts a transfer
    * - rst_n released
-     - the table is cleared (about 260 cycles), slot state is empty, and
-       s_axil_aclk resumes within four cycles
+     - the table is cleared, which ends 256 to 280 cycles after the
+       release, slot state is empty, and s_axil_aclk resumes within four
+       cycles
      - AXI4-Lite is served from its first s_axil_aclk edge; stream and query
        ports are ready once the clear is done and ENABLE is set
    * - core reset alone with an AXI4-Lite transaction in flight
-     - the transaction is completed with SLVERR on its channel once
-       s_axil_aclk resumes, and has no effect
+     - a transaction that the register file had not answered before the
+       reset is completed with SLVERR on its channel once s_axil_aclk
+       resumes, and has no effect. A transaction that the register file had
+       answered before the reset keeps its answer
      - served normally
    * - s_axil_aresetn asserted alone
      - the AXI4-Lite interface drops its transactions without a response.
@@ -397,18 +439,19 @@ Resets
 MBIST
 -----
 
-With mbist_en high, software writes MBIST_CTRL.START and polls
+In MBIST mode, software writes MBIST_CTRL.START and polls
 MBIST_STATUS.DONE. The controller runs March C- with a solid and a
 checkerboard background on all 44 macros at once, in about 5,200 cycles, and
-sets the fail bit of each macro that read a wrong value. The stream and query
-ports are not ready in MBIST mode.
+sets the fail bit of each macro that read a wrong value. START written while
+MBIST_STATUS.BUSY is set is ignored.
 
 Scan
 ----
 
-In shift mode (test_mode and scan_en high) every root clock gate is open and
-s_axil_aclk runs at the clk rate. Each chain shifts one bit per clk edge from
-scan_in to scan_out. The chains are stitched after synthesis, so the RTL
-drives scan_out low. During shift the port outputs, cand_valid among them,
-follow the chain contents and carry no transfer. A core reset must follow the
-shift before the ports are used again.
+While test_mode is high, every root clock gate is open and s_axil_aclk runs
+at the clk rate, from the first clk edge after test_mode rises. This holds in
+shift (scan_en high) and in capture (scan_en low). In shift each chain moves
+one bit per clk edge from scan_in to scan_out. The chains are stitched after
+synthesis, so the RTL drives scan_out low. During shift the port outputs,
+cand_valid among them, follow the chain contents and carry no transfer. A
+core reset must follow the shift before the ports are used again.

@@ -210,9 +210,9 @@ top level runs a reference as follows.
    height from FRAME as it stands when that beat is transferred. If a
    reference is still in progress, it ends there, and only positions whose
    blocks lie in stripe rows that were complete before the start are
-   inserted. FLAT_COUNT counts only such positions, and the cut row does not
-   set ERROR.TLAST. The engine holds the beat and the stream is not ready
-   until step 4.
+   inserted. FLAT_COUNT counts only such positions, and the cut row sets
+   ERROR.TLAST only for a tlast on one of its beats before the cut. The
+   engine holds the beat and the stream is not ready until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
 3. The new reference takes the lowest slot that has never held a reference
@@ -225,7 +225,8 @@ top level runs a reference as follows.
    of the reference.
 5. After H rows of S stripes the reference is complete, and step 2 follows
    without waiting for another start. Beats between the end of a reference
-   and the next start are accepted and ignored.
+   and the next start, and before the first start after a reset or after
+   MBIST, are accepted and ignored, and set no ERROR.TLAST.
 
 Queries compare only entries of live slots, using the live mask that is in
 force when the query is accepted. A query accepted after REF_DONE sees every
@@ -795,22 +796,31 @@ Insertion time
 ~~~~~~~~~~~~~~
 
 At P = 2 the 16x16 stage takes a stripe row in 64 / P = 32 cycles, so a
-1920x1080 reference takes 30 x 1080 x 32 = 1,036,800 cycles for its
-4,081,474 insertions, 3.94 a cycle. That is 13.6% under the limit of 1.2
-million cycles, and the margin holds the distributor's stalls, the scrub
-(256 to about 750 cycles a reference) and query traffic. A slice receives 0.98
-insertions a cycle on average and retires up to two. At P = 1 a reference
-would take 2,073,600 cycles, which misses the limit, and at P = 3 it takes
-30 x 1080 x 22 = 712,800. The first synthesis chose P = 2, whose cell count
-is nearer the estimate (run r02).
+1920x1080 reference, with its 4,081,474 insertions, would take
+30 x 1080 x 32 = 1,036,800 cycles at 3.94 insertions a cycle. That is 13.6%
+under the limit of 1.2 million cycles, and a slice then receives 0.98
+insertions a cycle on average. At P = 1 the stage alone would take 2,073,600
+cycles, which misses the limit. The first synthesis chose P = 2, whose cell
+count is nearer the estimate (run r02).
 
 Each slice holds INS_CREDITS = 16 insertion credits. The credit loop (top
 distributor, its send registers, boundary registers, slice queue, bank read,
-write-back, retirement and back) is about 13 cycles, so 16 credits sustain
-about 1.2 insertions a cycle per slice, above the average load of 0.98. The
-send registers added the thirteenth cycle, and the bench's workload stripe
-went from 37,131 to 38,924 cycles with them (30 stripes: 1,167,720 cycles,
-2.7% under the limit).
+write-back, retirement and back) is about 13 cycles, so the credits sustain
+about 1.2 insertions a cycle in each slice. Random keys reach the four slices
+unevenly, and a slice that receives more than its share waits for credits,
+so the credits and not the 16x16 stage set the rate. The bench's workload, a
+random 64 x 1080 stripe with a query every eight cycles, measures it.
+
+At P = 2 a stripe takes 38,928 cycles (test=workload on the RTL of run r33),
+36.0 cycles a stripe row against the 16x16 stage's 32, so a 1920x1080
+reference takes 30 x 38,928 = 1,167,840 cycles, 2.7% under the limit. At
+P = 3 the 16x16 stage alone would take 30 x 1080 x 22 = 712,800 cycles, but
+that needs about 1.43 insertions a cycle in each slice (4,081,474 / 4 over
+712,800 cycles), more than the credits sustain. At P = 3 a stripe takes
+P3_STRIPE_CYCLES cycles (test=workload with POSITIONS_PER_CYCLE = 3 on the
+RTL of commit c20620c), and a reference P3_TOTAL_CYCLES. The margin under
+the limit also holds the wait after the reference's start beat (interface
+specification, Pixel stream).
 
 Query latency
 ~~~~~~~~~~~~~
