@@ -206,23 +206,27 @@ Reference slots
 The four slots have an age order and a live bit each. The slot control in the
 top level runs a reference as follows.
 
-1. A beat with s_pix_tuser set starts a reference. If a reference is still in
-   progress, it ends there, and only positions whose blocks lie in stripe
-   rows that were complete before the start are inserted. FLAT_COUNT counts
-   only such positions, and the cut row does not set ERROR.TLAST. The engine holds the beat and the stream is not
-   ready until step 4.
+1. A beat with s_pix_tuser set starts a reference, which takes its width and
+   height from FRAME as it stands when that beat is transferred. If a
+   reference is still in progress, it ends there, and only positions whose
+   blocks lie in stripe rows that were complete before the start are
+   inserted. FLAT_COUNT counts only such positions, and the cut row sets
+   ERROR.TLAST only for a tlast on one of its beats before the cut. The
+   engine holds the beat and the stream is not ready until step 4.
 2. When every insertion of the previous reference has retired in every slice,
    its slot is made live and STATUS.REF_DONE is set.
 3. The new reference takes the lowest slot that has never held a reference
-   since the table was cleared, else the oldest slot. That slot is made not live, and
-   every slice scrubs it: its entries are emptied, and nodes left empty are
-   unlinked and freed. STATUS.REF_DONE is cleared.
+   since the table was cleared, else the oldest slot. At one clock edge that
+   slot becomes the current slot and is made not live, STATUS.REF_DONE is
+   cleared, and STATUS.SCRUBBING is set. Every slice then scrubs the slot:
+   its entries are emptied, and nodes left empty are unlinked and freed.
 4. When the scrub is done in every slice, the slot becomes the newest, and
    the starting beat, which the engine has held, is taken as the first beat
    of the reference.
 5. After H rows of S stripes the reference is complete, and step 2 follows
    without waiting for another start. Beats between the end of a reference
-   and the next start are accepted and ignored.
+   and the next start, and before the first start after a reset or after
+   MBIST, are accepted and ignored, and set no ERROR.TLAST.
 
 Queries compare only entries of live slots, using the live mask that is in
 force when the query is accepted. A query accepted after REF_DONE sees every
@@ -579,13 +583,29 @@ after a reset or after MBIST, in MBIST mode, and in scan test mode (through
 the gate's test enable). Because slice flip-flops have synchronous resets,
 the gates are forced open from the first clock edge of a reset until the
 reset has reached every slice and the clear has finished, whatever
-CTRL.ENABLE holds. The gate enables come from one register, never from the
-reset net, whose buffer tree is too slow for them.
+CTRL.ENABLE holds. The gate enables come from one register of the run
+control, which also holds the gates open in MBIST mode. The root gates'
+clock pins are as early as the tree below them is deep, so neither the reset
+net nor a port reaches their enable.
 
 The port registers and their handshakes stay on the ungated clock. When
-ENABLE is cleared, the ports drop ready, the pipeline, the slices and the
-reorder buffer drain, and only then do the gates close and STATUS.IDLE rise.
-When ENABLE is set, the gates open before the readies rise.
+ENABLE is cleared, the ports drop ready and the engine drains. The gates
+close only when no port can take a transfer and nothing is left that the
+ungated logic must still pass behind them: no beat in the stream input,
+whether in its port register or held there as a start beat, no work in the
+hash pipeline, the distributor, the slices or the query path, and no
+retirement, scrub or reference-start pulse in the slot control. STATUS.IDLE
+rises one cycle after they close. It is taken from the run state without the
+MBIST term, so it can be set in MBIST mode with the gates open. When ENABLE
+is set, the gates open before the readies rise.
+
+The run control takes mbist_en into a register at every clk edge, and every
+MBIST user takes that copy: the collars, the slices, which start their table
+clear when it falls, the BIST controller and the register file. The root
+gate register and the port ready registers take the pin itself. The
+interface lets mbist_en change with clk running, so the functional mode
+holds only test_mode and scan_en by case analysis, and sign-off times
+mbist_en from its port to those registers.
 
 The hash pipeline has gates of its own for the pixel row's beats, the
 running state rings, the B8 window's write phases and the issue, pair and
@@ -643,10 +663,6 @@ slice's tap still leads by too little, the registers that drive it are
 delayed by a chain of their own, and a line buffer that leads by too much
 gets a chain at its clock pins.
 
-The root gates' clock pins are as early as the tree below them is deep, so
-their enable comes from one register and never through the
-reset net.
-
 Resets
 ------
 
@@ -687,7 +703,7 @@ Modes and test
      - held
    * - func
      - clk 1.0 ns, axil_clk 2.0 ns
-     - test_mode 0, scan_en 0, mbist_en 0
+     - test_mode 0, scan_en 0 (mbist_en low, timed from its port)
    * - mbist
      - clk 1.0 ns, axil_clk 2.0 ns
      - mbist_en 1, test_mode 0, scan_en 0
@@ -780,22 +796,31 @@ Insertion time
 ~~~~~~~~~~~~~~
 
 At P = 2 the 16x16 stage takes a stripe row in 64 / P = 32 cycles, so a
-1920x1080 reference takes 30 x 1080 x 32 = 1,036,800 cycles for its
-4,081,474 insertions, 3.94 a cycle. That is 13.6% under the limit of 1.2
-million cycles, and the margin holds the distributor's stalls, the scrub
-(256 to about 750 cycles a reference) and query traffic. A slice receives 0.98
-insertions a cycle on average and retires up to two. At P = 1 a reference
-would take 2,073,600 cycles, which misses the limit, and at P = 3 it takes
-30 x 1080 x 22 = 712,800. The first synthesis chose P = 2, whose cell count
-is nearer the estimate (run r02).
+1920x1080 reference, with its 4,081,474 insertions, would take
+30 x 1080 x 32 = 1,036,800 cycles at 3.94 insertions a cycle. That is 13.6%
+under the limit of 1.2 million cycles, and a slice then receives 0.98
+insertions a cycle on average. At P = 1 the stage alone would take 2,073,600
+cycles, which misses the limit. The first synthesis chose P = 2, whose cell
+count is nearer the estimate (run r02).
 
 Each slice holds INS_CREDITS = 16 insertion credits. The credit loop (top
 distributor, its send registers, boundary registers, slice queue, bank read,
-write-back, retirement and back) is about 13 cycles, so 16 credits sustain
-about 1.2 insertions a cycle per slice, above the average load of 0.98. The
-send registers added the thirteenth cycle, and the bench's workload stripe
-went from 37,131 to 38,924 cycles with them (30 stripes: 1,167,720 cycles,
-2.7% under the limit).
+write-back, retirement and back) is about 13 cycles, so the credits sustain
+about 1.2 insertions a cycle in each slice. Random keys reach the four slices
+unevenly, and a slice that receives more than its share waits for credits,
+so the credits and not the 16x16 stage set the rate. The bench's workload, a
+random 64 x 1080 stripe with a query every eight cycles, measures it.
+
+At P = 2 a stripe takes 38,928 cycles (test=workload on the RTL of run r33),
+36.0 cycles a stripe row against the 16x16 stage's 32, so a 1920x1080
+reference takes 30 x 38,928 = 1,167,840 cycles, 2.7% under the limit. At
+P = 3 the 16x16 stage alone would take 30 x 1080 x 22 = 712,800 cycles, but
+that needs about 1.43 insertions a cycle in each slice (4,081,474 / 4 over
+712,800 cycles), more than the credits sustain. At P = 3 a stripe takes
+P3_STRIPE_CYCLES cycles (test=workload with POSITIONS_PER_CYCLE = 3 on the
+RTL of commit c20620c), and a reference P3_TOTAL_CYCLES. The margin under
+the limit also holds the wait after the reference's start beat (interface
+specification, Pixel stream).
 
 Query latency
 ~~~~~~~~~~~~~
@@ -850,6 +875,6 @@ The RTL is frozen from the commit that moved the hash pipeline's gates onto
 ``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
 sign-off report, a review case or a failing test, and its commit names it.
 Changes after the freeze with their reasons are named in their commits; the
-last two, for run r33, are the distributor's group register and the copies
+two for run r33 are the distributor's group register and the copies
 of the response merge's read pointer (see Slice pipeline and Query result),
 both for run r32's slack report.
