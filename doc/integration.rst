@@ -2,9 +2,9 @@ Massif-HME integration notes
 ============================
 
 These notes are for the chip team that places ``hme_top`` in an encoder
-core. The ports and registers are in the interface specification
-(doc/interface.rst), and the design, floorplan and clocking in the design
-specification (doc/plan.rst).
+core. The ports and registers are in the Massif-HME interface
+specification, and the design, floorplan and clocking in the Massif-HME
+design specification.
 
 Hand-off views
 --------------

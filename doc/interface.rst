@@ -2,7 +2,7 @@ Massif-HME interface specification
 ===================================
 
 This is what ``hme_top`` shows at its ports and registers. Every figure that
-a testbench needs is given here or in the design specification (doc/plan.rst),
+a testbench needs is given here or in the Massif-HME design specification,
 which defines the hashes, the table and the insert rule.
 
 Ports

@@ -11,8 +11,8 @@ The top level ``hme_top`` holds the pixel input, the hash pipeline, the line
 buffers, the distributor, the query router, the response merge, the register
 block and the MBIST controller. Four copies of the hardened partition
 ``hme_slice`` hold the table. The ports and registers are specified in
-the interface specification (doc/interface.rst), and the integration notes
-(doc/integration.rst) cover what a chip team needs to place the block.
+the Massif-HME interface specification, and the Massif-HME integration
+notes cover what a chip team needs to place the block.
 
 Frames and stripes
 ------------------
