@@ -618,6 +618,12 @@ A second gate level must be avoided because the tree builder builds a full
 tree below every gate. It would put those registers about 600 ps deep at SS
 and delay every other register to match.
 
+Each beat gate of the pixel row opens while its beat is the next to arrive,
+from a one-hot register that follows the intake's beat count, and its
+columns take the beat only in the cycle in which it is written. The gates'
+clock pins sit about 330 ps above the registers in the tree, which leaves
+no time for an enable through the intake's compare.
+
 The AXI4-Lite clock ``axil_clk`` is made by a root gate whose enable toggles
 every cycle, so it runs at 500 MHz with 500 ps high, and its rising edges are
 ``clk`` edges. Both clocks share one balanced tree. It is forwarded to the
@@ -874,7 +880,9 @@ RTL freeze
 The RTL is frozen from the commit that moved the hash pipeline's gates onto
 ``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
 sign-off report, a review case or a failing test, and its commit names it.
-Changes after the freeze with their reasons are named in their commits; the
-two for run r33 are the distributor's group register and the copies
-of the response merge's read pointer (see Slice pipeline and Query result),
-both for run r32's slack report.
+Changes after the freeze are named in their commits with their reasons.
+Those built in run r34 are the root gate and drain repairs, the
+distributor's room widths at P = 3, the FRAME capture at the start beat,
+the SCRUBBING timing and the registered mbist_en (see Clocks and Reference
+slots), all for failing tests, and the beat gates' one-hot enable (see
+Clocks), for run r33's slack report.

@@ -79,13 +79,21 @@ ring's order, from a failing dither test (commit 263110a, built in r32).
 For r32's slack report, commit 24ebd39 (built in r33) gave the distributor
 a group register ahead of its choice and the response merge eight copies of
 its read pointer; the top's bench passes all 15 runs on it, and the stripe
-takes 38,928 cycles against 38,924.
+takes 38,928 cycles against 38,924. Commit c20620c (built in r34) mends the
+top-level faults that simulation showed at the ports: the root gates closing
+while a start beat or a reference start was still to pass behind them, the
+distributor's room sum wrapping at POSITIONS_PER_CYCLE = 3, FRAME taken at
+the end of the scrub instead of at the start beat, SCRUBBING shown a cycle
+early, and mbist_en reaching the root gate enables untimed. Commit c4734de
+(built in r34), for r33's slack report, opens each pixel-row beat gate from
+a one-hot register of the next beat. The bench passes all 15 runs on
+c4734de with the stripe at 38,928 cycles.
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
 threads), 4,370 seconds on the landing of commit 0eb0b23, 4,874
-seconds on that of commit aba34e3 and 5,400 seconds on that of commit
-30f1024, against an
+seconds on that of commit aba34e3, 5,400 seconds on that of commit
+30f1024 and 4,204 seconds on that of commit 39e09fa, against an
 aim of 20 minutes and a limit of 180. Its longest
 steps are the slice's mutants in bench-slice (3,498 s) and the top's bench
 and coverage (3,165 s and 3,199 s, of which the simulator build of the top
