@@ -349,3 +349,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 9 passes, and 0 after 12 passes of the ECO's reroute
      - 250,026 cells routed (top 71,286); IR drop 1.40%; port skew passes; scan flush passes on all 36 chains
      - r33_top_group_register.rst
+   * - r34
+     - hme_slice, hme_top
+     - slice rebuilt on a new machine; top on the RTL of c20620c and c4734de (top-level repairs, beat gates' one-hot enable), mbist_en timed in func; synthesis to GDS; whole sign-off runs of both levels
+     - slice +7.2; top -179.6 routed, extracted (-152.7 at global route)
+     - -24.82
+     - -30.8 (SS), -10.8 (FF), at the mbist_en register
+     - 6 at global route, cleared in detailed routing
+     - 0 after 8 passes, and 0 after 17 passes of the ECO's reroute
+     - 249,517 cells routed (top 70,777); IR drop 1.42%; scan flush passes on all 36 chains
+     - r34_top_issue19.rst

@@ -78,6 +78,102 @@ Flow figures
      - -51.1 ps (-0.84 ns)
      - -179.6 ps (-24.66 ns)
 
+The worst setup paths at SS after routing (sign-off slack, func) all miss
+by less than r33's worst except the first group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - worst
+     - endpoints
+   * - cand_ready to the response merge's read-pointer copies and the query
+       router's count and ready register
+     - -179.6 ps
+     - 13
+   * - ins_ready to the enables of the hash pipeline's ring, issue, phase and
+       output gates (clock-gating checks)
+     - -94.2 ps
+     - 10
+   * - scan_in to slice 0's scan inputs
+     - -82.2 ps
+     - 3
+   * - the slices' response id and valid to the merge's port and
+       stored-response registers
+     - -80.0 ps
+     - 315
+   * - the intake's beat count and front group to the pixel row's columns,
+       through beat_write
+     - -77.4 ps
+     - 501
+   * - the root gates' enable register to the root gates (clock-gating
+       check)
+     - -67.6 ps
+     - 4
+
+Excerpt of the worst path (sign-off report, func, SS, times in ns)::
+
+    1.0232         input external delay reference (mean register arrival)
+    1.5732 v       input external delay (550 ps)
+    1.7013 v place12729/Y (BUFx12f_ASAP7_75t_L)
+    1.7911 ^ _61961_/Y (NAND2x2_ASAP7_75t_L)
+    1.9258 v _61962_/Y (INVx3_ASAP7_75t_L)
+    1.9829 ^ u_response_merge.port_read_q[5]_reg/D (SDFHx1_ASAP7_75t_R)
+    1.8707 ^ u_response_merge.port_read_q[5]_reg/CLK
+   -0.1796   slack (VIOLATED)
+
+The read-pointer copies take their clock at 870.7 ps (early, at 0.95),
+about 150 ps before the mean register arrival that the port budgets count
+from (1,023.2 ps, late, at 1.05), and the 410 ps from the port through the
+shared cand_fire gate and its inverter to the copies does not fit the
+remaining 300 ps. The tree stage's placement target was 963 ps against
+r33's 891 ps, so every register sits about 70 ps deeper, which widens that
+gap for every port path and every clock-gating check between a gate high
+in the tree and an enable at its leaves.
+
+Sign-off
+--------
+
+The top's whole run (`signoff run signoff/hme_top.toml -j 10 --record`,
+signoff 1.6d, 08:21 to 09:55 UTC, beside the own checks) gave SIGNOFF FAIL:
+26 checks passed (lock, size, design, equiv, structure, placement,
+crossings, lvs, coverage, bench, parasitics, electrical, corners, grid,
+gatesim, power, macros, exceptions, constrained, sdc, rtl, ir, mutants,
+routing, drc on the whole layout and goals), slack and clocks were open
+under their rows, and levels failed.
+
+- slack (61 of 72): setup -179.6 ps at SS in func and mbist (955 and 953
+  of about 21,850 endpoints, 24.82 and 24.66 ns), -68.7 ps at TT and
+  -6.7 ps at FF, the groups above; hold -30.8 ps at SS and -10.8 ps at FF
+  from mbist_en to its register, and -7.8 ps at FF in mbist and shift at
+  one scan input (u_block16_hash's entry_hash[490]).
+- clocks (20 of 24): register clock slew 72.9 ps against 60 at TT at 53 of
+  10,416 pins, the worst at u_block16_hash's entry_hash[490] on a phase
+  gate's leaf net, where the ECO's clock-slew pass left 3 to 7 pins over
+  60 ps at SS on each of seven nets (r33: 60.5 ps at 2 pins); port skew
+  56.1 ps against 50 at SS at mbist_mode_reg, which the functional mode
+  now counts as a port register.
+- levels: fails because the slice's whole run below reported FAIL, its
+  rtl check failing before the 'tool:' row was restored; the slice was
+  not run whole again.
+- ir: 1.42% on VDD and 1.28% on VSS against the top's 2%.
+- mutants: passes its limits; the survivors are again 5, 17 and 95 of the
+  draw (the release condition of intake beat 6, a slot-rank bit of way 0,
+  a sweep's commit), as in r33.
+- bench 15 of 15 items with the stripe at 38,928 cycles, query latency 9
+  and MBIST 5,146 cycles; insertion of a 1920x1080 reference 1,167,840
+  cycles against 1,200,000.
+
+The slice's whole run on r34's database (`signoff run
+signoff/hme_slice.toml -j 3 --record --out build/signoff/hme_slice_r34`,
+05:15 to 08:50 UTC, beside the top's build) gave SIGNOFF FAIL with 26
+checks passed: rtl reported 949 of 7,753 registers whose next states differ
+from the RTL, the count of every whole run on r14's to r30's databases,
+where r33's whole run on r30's database had passed it. The same check run
+alone on the same database (`signoff run signoff/hme_slice.toml --only rtl
+--out build/signoff/hme_slice_rtl_r34`, 213 s) passes 7 of 7 items, so the
+'tool:' row hme_slice:rtl is back in signoff/pending.
+
 Own checks on r34
 -----------------
 
@@ -96,3 +192,23 @@ Own checks on r34
 - check-scan-top: passes on all 36 chains (the top's four of 2,603 to
   2,604 flops and the slices' 32, 38,917 scan flops), with no reset
   synchronizer on a chain and no chain ending on one.
+- check-reset-x: not run on r34's RTL here; CI runs it on every landing.
+
+Not done
+--------
+
+- The idle power check was not run on r34; it takes about 2 hours 20
+  minutes alone. Its last figure is r30's (3.6%).
+- No ECO round followed the sign-off run. The misses above come from the
+  deeper tree and from the new paths that the RTL changes brought: the beat
+  gates' one-hot enable moved r33's clock-gating miss on to 501 data
+  endpoints of the pixel row at -77.4 ps at worst, and mbist_en, now timed
+  in the functional mode, misses hold into its register and its port skew.
+  What set the tree's placement target 72 ps later than in r33 was not
+  traced.
+- Next steps that the reports suggest: find the branch that sets the
+  tree's target; split the cand_fire gate so that each read-pointer copy
+  and the router's count has its own; place the mbist_en register by its
+  port with a hold buffer; shorten the intake's accept, which now selects about
+  1,000 column multiplexers through beat_write; give the ECO's clock-slew pass the phase gates'
+  leaf nets.

@@ -11,47 +11,50 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![routed top, run r33](runs/images/top_r33_route.png)
+![routed top, run r34](runs/images/top_r34_route.png)
 
-The routed top (run r33): the four slices around the
+The routed top (run r34): the four slices around the
 cross-shaped spine, with the line buffers in the vertical arm and a
 horizontal arm of 40 um.
 
-The slice `hme_slice` is signed off: its whole run on r30's database and the
-RTL of commit 24ebd39 gave SIGNOFF PASS (27 checks passed). The top, and so
-the design, is **not signed off**. The figures below are from the runs named
+The slice `hme_slice` gave SIGNOFF PASS (27 checks passed) in its whole run
+on r30's database and the RTL of commit 24ebd39. Rebuilt with r30's figures
+in r34, its whole run gave SIGNOFF FAIL with 26 checks passed, its rtl check
+failing there and passing when run alone (a 'tool:' row in signoff/pending).
+The top, and so the design, is **not signed off**. The figures below are from the runs named
 beside them, and runs/ holds their records.
 
 ## Targets
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25 and r30); top -80.2 ps at global route and -109.1 ps routed and extracted (r33, sign-off slack, 245 endpoints, TNS -5.54 ns; r32 -205.8 ps and -125.7 ns), a miss; the worst paths end at the enables of the pixel row's beat clock gates (a clock-gating check), then -92.8 ps through the distributor's filter compare into its drop count | r25, r33 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30); top -0.085 ps at FF at one scan input, +21.9 ps at SS (r33, sign-off slack; r32 -58.1 ps over 27 endpoints), a miss by less than a picosecond | r25, r33 |
-| flat timing | setup and hold in every mode across both levels | on r33: func -109.1 ps setup at SS, +7.3 ps hold at SS and -0.1 ps at FF, mbist -51.1 ps setup, every driver annotated; a miss (r32: -233.2 ps setup, -55.4 ps hold) | `check-flat-timing` on r33 |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 with the distributor's send and group registers (r33's RTL; 30 x 38,924 with the send registers alone, 30 x 37,131 before them) | bench test=workload, r33 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25, r30 and r34); top -152.7 ps at global route and -179.6 ps routed and extracted (r34, TNS -24.8 ns; r33 -109.1 ps), a miss; every failing path runs from the cand_ready port to the response merge's read-pointer copies and the query router's count, whose registers take their clock about 150 ps before the port budget's reference at SS; r33's beat-gate enables and filter compare no longer appear | r25, r34 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30, r34); top -10.8 ps at FF and -30.8 ps at SS from the mbist_en port to its register, which the functional mode now times, and -7.8 ps at FF at one scan input (r34; r33 -0.085 ps), a miss | r25, r34 |
+| flat timing | setup and hold in every mode across both levels | on r34: func -198.7 ps setup at SS and -25.9 ps at FF (cand_ready to the merge's read-pointer copies), -13.2 ps hold at SS (mbist_en) and -7.8 ps at FF, mbist as func, every driver annotated; a miss (r33: -109.1 ps setup, -0.1 ps hold) | `check-flat-timing` on r34 |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 at POSITIONS_PER_CYCLE = 2 (the RTL of r33 and r34); 30 x 37,089 = 1,112,670 at 3 (`make bench-p3` on commit c4734de) | bench test=workload, r34 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 250,026 routed (top 71,286, slice 44,685 x 4), a miss; r32 243,621 (top 64,881), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r33 |
+| cells | about 112,000 as placed | 249,517 routed (top 70,777, slice 44,685 x 4), +122.8%, a miss; r33 250,026 (top 71,286), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r34 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic up to 50.1 um, a miss | `check-figures` on r33 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,586 to 2,587 flops a chain, each top chain from a query-router port register to a stream-input or merge port register (chains traced in the databases); the shift flush passes on r18's routed slice and on r28's, r30's, r31's, r32's and r33's routed tops, all 36 chains | `check-figures` on r33; `check-scan-slice` on r18; `check-scan-top` on r33 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic of 50.1, 29.2, 41.0 and 19.7 um, a miss | `check-figures` on r34 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,603 to 2,604 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on the routed tops of r28 and r30 to r34, all 36 chains | `check-figures` on r34; `check-scan-slice` on r18; `check-scan-top` on r34 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r30, r33); r32's two ECO split buffers at 433.2 and 394.4 ps are gone with the split placed by the block's pin | r30, r33 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.40% on VDD and 1.29% on VSS in r33's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um (r31: 2.93% and 2.88%) | r25, r33 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31, r32 or r33 (the run takes about 2 hours 20 minutes alone, and was not started on r33 for lack of time beside its sign-off runs) | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, its whole run on r30's database and the RTL of commit 24ebd39 (27 checks passed, rtl among them); top: SIGNOFF FAIL on r33's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, ir, levels, bench and mutants among them), electrical failed only on its stale pending row (the row is removed, and electrical run alone then passes 19 of 19; the whole run was not repeated), slack and clocks open, each listed in signoff/pending | r33 |
+| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r34); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 53 pins (72.9 ps, r34) | r34 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r34's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r34 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r34 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF FAIL with 26 checks passed on r34's equal rebuild, rtl failing in the whole run and passing alone (a 'tool:' row); top: SIGNOFF FAIL on r34's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, electrical, ir, bench, coverage, mutants and goals among them), slack and clocks open under their rows, and levels failing because the slice's whole run on r34 gave FAIL before its 'tool:' row was back | r33, r34 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
-The slice's rtl check, held open from r14 to r32 against the sign-off
-command itself (in the slice's whole runs it reported 949 of 7,753
-registers whose next states differed from the RTL, while the same check
-run alone passed), passes in the slice's whole run repeated beside r33 on r30's database (`signoff run
-signoff/hme_slice.toml --record`, signoff 1.6d): 8,064 of 8,084 registers
-proved equal to the RTL and 0 differences in 64 random runs of 20,000
-cycles. Its 'tool:' row is removed.
+The slice's rtl check stands open against the sign-off command itself, in
+a pending row whose reason starts with 'tool:'. In the slice's whole runs on
+the databases of r14 to r30 and on r34's rebuild it reports 949 of 7,753
+registers whose next states differ from the RTL; the whole run beside r33
+on r30's database proved 8,064 of 8,084 registers equal, and the check run
+alone on r34's database (`signoff run signoff/hme_slice.toml --only rtl`,
+signoff 1.6d) passes 7 of 7 items. The slice's RTL is the same in r30 and r34;
+the check run alone, gatesim and equiv stand in.
 
 Known gaps of the testbench: the macro models' clock-edge check, which
 shows that the root gates are closed while STATUS.IDLE is set, runs only in
@@ -60,7 +63,14 @@ at power-up; the MBIST pattern check takes the two words of an address pair
 to be written one after the other, as March C- steps through addresses,
 and another order would fail it only where a macro then gets no checked
 pair; the slice's own bench and gatesim with these checks have run only
-inside the slice's whole run.
+inside the slice's whole run. The sign-off bench takes at most twelve runs,
+so the checks for the top-level repairs (a start beat as ENABLE clears,
+every position in one slice, FRAME written in a scrub, STATUS in every
+scrub, the macro clocks as MBIST is left) run at the end of existing runs
+on the same subject. The MBIST exit check sees the root gates only through
+the macros' clock edges, so the query gate, which clocks no macro, is not
+watched. The bench at POSITIONS_PER_CYCLE = 3 runs only in `make bench-p3`,
+without coverage or mutants.
 
 RTL freeze is declared at the commit that moves the hash pipeline's inner
 clock gates onto the ungated clock (commit bab2f50).
@@ -68,7 +78,7 @@ From then on an RTL change needs a reason from a report, a review or a
 failing test. That change came from the tree of r21, where every gate behind
 the hash root gate got a full tree of its own, so the top's registers sat
 about 900 ps deep at SS and the 5% derate counted on most of it. The bench
-passes all 15 runs with it and synthesis shows no clock gate behind another,
+passed all its runs with it and synthesis shows no clock gate behind another,
 and the top's figures above from r22 on are from the frozen RTL. The reset net was taken off the root gates' enable after the
 tree of r17 failed it by 364 ps. The cell count misses the estimate by 104%
 with POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more
@@ -78,7 +88,7 @@ changes followed the freeze: send registers, from r30's slack report
 ring's order, from a failing dither test (commit 263110a, built in r32).
 For r32's slack report, commit 24ebd39 (built in r33) gave the distributor
 a group register ahead of its choice and the response merge eight copies of
-its read pointer; the top's bench passes all 15 runs on it, and the stripe
+its read pointer; the top's bench passes on it, and the stripe
 takes 38,928 cycles against 38,924. Commit c20620c (built in r34) mends the
 top-level faults that simulation showed at the ports: the root gates closing
 while a start beat or a reference start was still to pass behind them, the
@@ -86,8 +96,10 @@ distributor's room sum wrapping at POSITIONS_PER_CYCLE = 3, FRAME taken at
 the end of the scrub instead of at the start beat, SCRUBBING shown a cycle
 early, and mbist_en reaching the root gate enables untimed. Commit c4734de
 (built in r34), for r33's slack report, opens each pixel-row beat gate from
-a one-hot register of the next beat. The bench passes all 15 runs on
-c4734de with the stripe at 38,928 cycles.
+a one-hot register of the next beat. The sign-off bench passes 15 of 15 items on
+c4734de with the stripe at 38,928 cycles, and the bench with the checks for
+these repairs passes every run at POSITIONS_PER_CYCLE = 2 and 3, each of
+those checks failing on the RTL before c20620c.
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
@@ -121,6 +133,7 @@ Other targets:
 | `make slice-gds`, `make top-gds` | a level through routing, the routed ECO, fill and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF and a resolved SDC a mode for each level, in build/handoff |
+| `make bench-p3` | the top's bench built again at POSITIONS_PER_CYCLE = 3 (Verilator), every run of its run list |
 | `make check-reset-x`, `check-scan-slice`, `check-scan-top` | own checks: no unknown control output after reset (Icarus), a pattern flushed through every scan chain |
 
 Build products go to `build/`.
