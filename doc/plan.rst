@@ -823,8 +823,9 @@ reference takes 30 x 38,928 = 1,167,840 cycles, 2.7% under the limit. At
 P = 3 the 16x16 stage alone would take 30 x 1080 x 22 = 712,800 cycles, but
 that needs about 1.43 insertions a cycle in each slice (4,081,474 / 4 over
 712,800 cycles), more than the credits sustain. At P = 3 a stripe takes
-P3_STRIPE_CYCLES cycles (test=workload with POSITIONS_PER_CYCLE = 3 on the
-RTL of commit c20620c), and a reference P3_TOTAL_CYCLES. The margin under
+37,089 cycles (test=workload in ``make bench-p3``, on the RTL of commit
+c4734de), and a reference 30 x 37,089 = 1,112,670, 7.3% under the limit.
+The margin under
 the limit also holds the wait after the reference's start beat (interface
 specification, Pixel stream).
 
