@@ -9,11 +9,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: ci model test-model bench-slice bench-top early-slice early-top signoff signoff-slice signoff-top
+.PHONY: ci model test-model bench-slice bench-top bench-p3 early-slice early-top signoff signoff-slice signoff-top
 
 # what CI runs on every landing, in four groups side by side; the closing
 # line counts the steps
-CI_GROUPS = "test-model bench-top" "bench-slice" "slice-place early-slice flow-check" "top-synth early-top check-reset-x check-reset-x-bad"
+CI_GROUPS = "test-model bench-top" "bench-slice" "slice-place early-slice flow-check bench-p3" "top-synth early-top check-reset-x check-reset-x-bad"
 ci:
 	@mkdir -p $(BUILD)/ci
 	@index=0; for group in $(CI_GROUPS); do \
@@ -37,6 +37,40 @@ model:
 
 bench-top:
 	$(SIGNOFF) run signoff/hme_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/hme_top.bench
+
+# The sign-off command builds the bench with the design's own parameters
+# only, so this target builds it again at POSITIONS_PER_CYCLE = 3, from a
+# copy of the top whose default is changed, and runs its whole run list. The
+# root gates take the kit's clock gate, modelled from its Liberty.
+BENCH_P3 = $(BUILD)/bench_p3
+BENCH_P3_JOBS ?= 4
+BENCH_P3_SOURCES = $(shell python3 -c "import glob, json; \
+  design = json.load(open('designs/hme_top.json')); bench = design['bench']['files']; \
+  packages = [name for name in design['files'] if name.endswith('_pkg.sv')] + bench[:-1]; \
+  modules = [name for name in design['files'] if name not in packages and name != 'rtl/hme_top.sv']; \
+  print(' '.join(packages + sorted(glob.glob('tb/macros/*.v')) + ['$(BENCH_P3)/clock_gate.v', '$(BENCH_P3)/hme_top.sv'] \
+    + modules + bench[-1:]))")
+
+bench-p3:
+	rm -rf $(BENCH_P3)
+	mkdir -p $(BENCH_P3)
+	sed 's/parameter int POSITIONS_PER_CYCLE = 2$$/parameter int POSITIONS_PER_CYCLE = 3/' rtl/hme_top.sv > $(BENCH_P3)/hme_top.sv
+	! cmp -s rtl/hme_top.sv $(BENCH_P3)/hme_top.sv
+	python3 -c "import sys; sys.path.insert(0, 'checks'); import kit_cells; \
+	  cells = kit_cells.read_cells([name for name in kit_cells.liberty_files() if '_SEQ_RVT_' in name]); \
+	  open('$(BENCH_P3)/clock_gate.v', 'w').write(kit_cells.model(cells['ICGx1_ASAP7_75t_R']))"
+	verilator --binary -j $(BENCH_P3_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module hme_tb \
+	  --Mdir $(BENCH_P3)/obj -o bench $(BENCH_P3_SOURCES) > $(BENCH_P3)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_P3)/build.log; exit 1; }
+	@runs=0; failed=0; while read -r run; do \
+	  runs=$$((runs + 1)); \
+	  $(BENCH_P3)/obj/bench $$run < /dev/null > $(BENCH_P3)/run$$runs.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_P3)/run$$runs.log; then echo "run $$runs ($$run) passed"; \
+	  else echo "run $$runs ($$run) failed"; tail -5 $(BENCH_P3)/run$$runs.log; failed=$$((failed + 1)); fi; \
+	done < <(python3 -c "import json; print('\n'.join(json.load(open('designs/hme_top.json'))['bench']['plusargs']))"); \
+	grep -h "^FIGURE" $(BENCH_P3)/run*.log; \
+	echo "bench at P = 3: $$failed of $$runs runs failed"; test $$runs -gt 0 -a $$failed -eq 0
 
 bench-slice:
 	$(SIGNOFF) run signoff/hme_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/hme_slice.bench

@@ -885,19 +885,26 @@ module hme_tb;
     return oldest;
   endfunction
 
+  // the lowest slot never used since the clear, else the oldest
+  function automatic int slot_for(int index);
+    bit [3:0] used = live_slots(index);
+    int expected = oldest_slot(index);
+    for (int candidate = SLOTS - 1; candidate >= 0; candidate--)
+      if (!used[candidate])
+        expected = candidate;
+    return expected;
+  endfunction
+
   task automatic learn_slot(reference_frame frame);
     logic [31:0] status;
     bit [3:0] used = live_slots(frame.index);
-    int expected = oldest_slot(frame.index);
+    int expected = slot_for(frame.index);
     int earlier = 0;
     int node_demand [4] = '{default: 0};
     bit nodes_short = 0;
     int polls = 0;
     bit scrub_seen = 0;
     int slot;
-    for (int candidate = SLOTS - 1; candidate >= 0; candidate--)
-      if (!used[candidate])
-        expected = candidate;
     foreach (references[index])
       earlier += references[index].epoch == epoch && references[index].index < frame.index;
 
@@ -912,6 +919,9 @@ module hme_tb;
           polls++;
           scrub_seen |= status[3];
         end
+        if (status[3] && (status[1] || status[9:8] != expected))
+          fail($sformatf("STATUS %08h in the scrub for reference %0d: REF_DONE set or slot other than %0d", status,
+                         frame.index, expected));
       end
     if (polls >= 2 && !scrub_seen)
       fail($sformatf("STATUS.SCRUBBING not seen in %0d reads while the start beat of reference %0d was held", polls,
@@ -976,6 +986,44 @@ module hme_tb;
     if (status[15:12] != live_slots(frame.index + 1))
       fail($sformatf("STATUS %08h: live slots %b, expected %b", status, status[15:12], live_slots(frame.index + 1)));
     resolve_deferred();
+  endtask
+
+  // REF_DONE within a bound after the last beat, so that a reference that
+  // never ends fails with its STATUS instead of at the watchdog
+  task automatic await_done(reference_frame frame, int limit, output bit done, output logic [31:0] status);
+    longint start;
+    waiting_for = $sformatf("last beat of reference %0d", frame.index);
+    while (frame.last_beat == 0)
+      tick();
+    waiting_for = $sformatf("REF_DONE of reference %0d", frame.index);
+    start = cycle;
+    do begin
+      read_register(STATUS_ADDRESS, status);
+      if (!status[1])
+        frame.hidden_until = read_accepted - 2;
+    end while (!status[1] && cycle - start < limit);
+    done = status[1];
+  endtask
+
+  task automatic await_resume(reference_frame frame, int limit, string what);
+    logic [31:0] status;
+    longint start = cycle;
+    waiting_for = $sformatf("second beat of reference %0d", frame.index);
+    while (frame.resumed == 0 && cycle - start < limit)
+      tick();
+    if (frame.resumed == 0) begin
+      read_register(STATUS_ADDRESS, status);
+      fail($sformatf("%s: second beat not taken %0d cycles after ENABLE was set, STATUS %08h", what, limit, status));
+    end
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    logic [31:0] status;
+    longint start = cycle;
+    waiting_for = "STATUS.IDLE";
+    do read_register(STATUS_ADDRESS, status); while (!status[0] && cycle - start < limit);
+    if (!status[0])
+      fail($sformatf("%s: STATUS %08h, IDLE not set %0d cycles after ENABLE was cleared", what, status, limit));
   endtask
 
   task automatic check_counters(string when);
@@ -1104,6 +1152,9 @@ module hme_tb;
     end
   endtask
 
+  // the last read that found CLEARING set
+  longint clear_seen_until;
+
   // the stream and query ports stay low while a read still finds CLEARING set
   task automatic wait_clear(bit after_reset = 1);
     logic [31:0] status;
@@ -1119,6 +1170,7 @@ module hme_tb;
     end while (status[2]);
     if (clearing_until == 0)
       fail($sformatf("STATUS %08h: CLEARING not seen after a reset or MBIST", status));
+    clear_seen_until = clearing_until;
     if (first_ready != 0 && first_ready <= clearing_until)
       fail($sformatf("port ready at cycle %0d, while the clear ran until at least cycle %0d", first_ready, clearing_until));
 
@@ -2429,6 +2481,349 @@ module hme_tb;
     wait_queries();
   endtask
 
+  // ENABLE clears around a start beat
+
+  task automatic finish_round(reference_frame frame, string what);
+    logic [31:0] status;
+    logic [31:0] error;
+    bit done;
+    await_resume(frame, 5000, what);
+    learn_slot(frame);
+    await_done(frame, 3000, done, status);
+    read_register(ERROR_ADDRESS, error);
+    if (error[0] || !done)
+      fail($sformatf("%s: ERROR %08h and STATUS %08h, %0d cycles after the last of %0d beats", what, error, status,
+                     read_answered - frame.last_beat, frame.stripes * frame.height * 20));
+    wait_done(frame);
+    query_all_positions(frame);
+  endtask
+
+  bit ctrl_written;
+
+  // A start beat as ENABLE is cleared, first while it waits for its scrub,
+  // then transferred 0, 1 or 2 clk edges after the handshake of CTRL = 0.
+  // The last is the final edge at which s_pix_tready may still be high.
+  task automatic start_beats();
+    reference_frame frame;
+    longint awready_edge;
+
+    clear_counters();
+    frame = random_reference(64, 16);
+    run_reference(frame);
+
+    frame = random_reference(64, 16);
+    start_reference(frame);
+    waiting_for = "start beat";
+    while (frame.first_beat == 0)
+      tick();
+    tick(50);
+    set_enable(0);
+    wait_idle(5000, "start beat waiting for its scrub");
+    set_enable(1);
+    finish_round(frame, "ENABLE cleared during the scrub of a start beat");
+
+    for (int offset = 0; offset < 3; offset++) begin
+      frame = random_reference(64, 16);
+      frame.build();
+      ctrl_written = 0;
+      fork
+        begin
+          set_enable(0);
+          ctrl_written = 1;
+        end
+      join_none
+      waiting_for = "AWREADY for CTRL";
+      do tick(); while (!(s_axil_awready && s_axil_awvalid && s_axil_awaddr == CTRL_ADDRESS));
+      awready_edge = cycle;
+
+      // the handshake falls on the next s_axil_aclk edge
+      tick(1 + offset);
+      start_reference(frame);
+      waiting_for = "write of CTRL = 0";
+      while (!ctrl_written)
+        tick();
+      if (write_accepted != awready_edge + 2)
+        fail($sformatf("CTRL handshake at cycle %0d, expected %0d", write_accepted, awready_edge + 2));
+      tick(300);
+      if (frame.first_beat != write_accepted + offset)
+        fail($sformatf("start beat for the clk edge %0d after the CTRL handshake at cycle %0d taken at cycle %0d", offset,
+                       write_accepted, frame.first_beat));
+      set_enable(1);
+      finish_round(frame, $sformatf("start beat presented %0d edges after the handshake of CTRL = 0", offset));
+    end
+    check_counters("start beats around ENABLE clears");
+  endtask
+
+  // pixels chosen row by row, so that the block hash of every existing
+  // position has h[1:0] = 0
+  function automatic void fill_one_slice(reference_frame frame);
+    int unsigned rows [] = new[frame.span * frame.height];
+    int unsigned blocks [] = new[frame.span * frame.height];
+    for (int y = 0; y < frame.height; y++)
+      for (int column = 0; column < frame.span; column++) begin
+        int x = column - 7;
+        int first = random_below(256);
+        bit found = 0;
+        for (int step = 0; step < 256 && !found; step++) begin
+          frame.set_pixel(column, y, byte'((first + step) % 256));
+          found = 1;
+          if (x >= 0) begin
+            int unsigned register = 32'hFFFFFFFF;
+            for (int offset = 0; offset < 8; offset++)
+              register = crc_byte(register, frame.pixel(x + offset, y));
+            rows[y * frame.span + x] = ~register;
+          end
+          if (x >= 0 && y >= 7) begin
+            int unsigned register = 32'hFFFFFFFF;
+            int unsigned block;
+            for (int row = y - 7; row <= y; row++)
+              register = crc_word(register, rows[row * frame.span + x]);
+            block = ~register;
+            blocks[(y - 7) * frame.span + x] = block;
+            if (frame.exists(x, y - 7, 0) && block[1:0] != 0)
+              found = 0;
+            if (found && frame.exists(x - 8, y - 15, 1)) begin
+              int unsigned upper = crc_pair(blocks[(y - 15) * frame.span + x - 8], blocks[(y - 15) * frame.span + x]);
+              int unsigned lower = crc_pair(blocks[(y - 7) * frame.span + x - 8], block);
+              int unsigned whole = crc_pair(upper, lower);
+              if (whole[1:0] != 0)
+                found = 0;
+            end
+          end
+        end
+        if (!found)
+          fail($sformatf("no pixel value at (%0d,%0d) keeps the blocks it ends in slice 0", column, y));
+      end
+  endfunction
+
+  task automatic one_slice_load();
+    reference_frame frame;
+    reference_frame noise;
+    logic [31:0] status;
+    logic [31:0] count;
+    int positions;
+    int total;
+    bit done;
+
+    clear_counters();
+
+    // every 8x8 and 16x16 position of a 128x32 reference goes to slice 0
+    frame = new_reference(128, 32);
+    fill_one_slice(frame);
+    frame.build();
+    positions = (frame.width - 7) * (frame.height - 7) + (frame.width - 15) * (frame.height - 15);
+    if (frame.insertions + frame.flats != positions || frame.touched_slice[0] != frame.touched)
+      fail($sformatf("bench model: %0d insertions and %0d flat of %0d positions, %0d of %0d buckets in slice 0",
+                     frame.insertions, frame.flats, positions, frame.touched_slice[0], frame.touched));
+    set_frame(frame.width, frame.height);
+    start_reference(frame);
+    learn_slot(frame);
+    await_done(frame, 5000, done, status);
+    total = 0;
+    for (logic [11:0] address = WRITTEN_ADDRESS; address <= FLAT_ADDRESS; address += 4) begin
+      read_register(address, count);
+      total += count;
+    end
+    if (!done || total != positions)
+      fail($sformatf("every position to slice 0: STATUS %08h %0d cycles after the last beat, outcomes of %0d of %0d positions counted",
+                     status, read_answered - frame.last_beat, total, positions));
+    wait_done(frame);
+    check_counters("every position to slice 0");
+    query_all_positions(frame);
+
+    // random content at the full stream rate
+    clear_counters();
+    noise = random_reference(192, 64);
+    set_frame(noise.width, noise.height);
+    start_reference(noise);
+    learn_slot(noise);
+    await_done(noise, 5000, done, status);
+    if (!done)
+      fail($sformatf("random reference: STATUS %08h %0d cycles after the last beat", status, read_answered - noise.last_beat));
+    wait_done(noise);
+    check_counters("random content");
+  endtask
+
+  task automatic frame_in_scrub();
+    reference_frame frame;
+    reference_frame later;
+    logic [31:0] status;
+    logic [31:0] written;
+    bit done;
+
+    clear_counters();
+
+    // FRAME written in the scrub of a start beat applies to the next reference
+    set_frame(16, 32);
+    frame = random_reference(16, 32);
+    start_reference(frame);
+    waiting_for = "start beat";
+    while (frame.first_beat == 0)
+      tick();
+    tick(100);
+    set_frame(16, 48);
+    if (frame.resumed != 0)
+      fail("FRAME was written after the scrub had finished");
+    learn_slot(frame);
+    await_done(frame, 2000, done, status);
+    if (!done) begin
+      read_register(WRITTEN_ADDRESS, written);
+      fail($sformatf("16x32 reference with FRAME = 16x48 written in its scrub: STATUS %08h %0d cycles after its 32nd row, WRITTEN_COUNT %0d, expected %0d",
+                     status, read_answered - frame.last_beat, written, frame.touched));
+    end
+    wait_done(frame);
+    check_counters("16x32 reference with FRAME written in its scrub");
+    query_all_positions(frame);
+
+    later = random_reference(16, 48);
+    start_reference(later);
+    learn_slot(later);
+    await_done(later, 2000, done, status);
+    if (!done)
+      fail($sformatf("16x48 reference after it: STATUS %08h %0d cycles after its 48th row", status,
+                     read_answered - later.last_beat));
+    wait_done(later);
+    check_counters("16x48 reference");
+    query_all_positions(later);
+    query_all_positions(frame);
+  endtask
+
+  // STATUS read as often as the interface allows over back-to-back references
+  task automatic status_in_scrubs(int count);
+    reference_frame frames [$];
+    int scrub_reads [$];
+    logic [31:0] status;
+    longint accepted;
+    int current;
+    int reads;
+
+    clear_counters();
+    set_frame(64, 16);
+    for (int index = 0; index < count; index++) begin
+      frames.push_back(random_reference(64, 16));
+      frames[index].build();
+      scrub_reads.push_back(0);
+    end
+    fork
+      foreach (frames[index]) begin
+        references.push_back(frames[index]);
+        stream_reference(frames[index]);
+      end
+    join_none
+
+    // one read of STATUS after another, until the last reference is done
+    axil_acquire();
+    s_axil_araddr = STATUS_ADDRESS;
+    s_axil_arvalid = 1;
+    s_axil_rready = 1;
+    accepted = 0;
+    reads = 0;
+    waiting_for = "REF_DONE of the last reference";
+    forever begin
+      tick();
+      if (ar_fire)
+        accepted = cycle;
+      if (!r_fire)
+        continue;
+      status = r_data;
+      reads++;
+
+      // slots are taken in start order
+      current = -1;
+      foreach (frames[index])
+        if (frames[index].first_beat != 0) begin
+          current = index;
+          if (frames[index].slot < 0) begin
+            frames[index].slot = slot_for(frames[index].index);
+            layout_reference(frames[index]);
+          end
+        end
+
+      if (status[3]) begin
+        if (current < 0)
+          fail($sformatf("STATUS %08h: SCRUBBING before the first start beat", status));
+        if (status[1] || status[9:8] != frames[current].slot)
+          fail($sformatf("STATUS %08h during the scrub of slot %0d for reference %0d: SCRUBBING with REF_DONE %0d and slot %0d",
+                         status, frames[current].slot, frames[current].index, status[1], status[9:8]));
+        scrub_reads[current]++;
+      end
+      if (frames[$].last_beat != 0 && accepted > frames[$].last_beat && status[1])
+        break;
+      if (frames[$].last_beat != 0 && cycle - frames[$].last_beat > 3000)
+        fail($sformatf("STATUS %08h 3000 cycles after the last beat", status));
+    end
+    s_axil_arvalid = 0;
+    axil_busy = 0;
+
+    foreach (frames[index])
+      if (scrub_reads[index] == 0)
+        fail($sformatf("no read found SCRUBBING during the scrub for reference %0d", frames[index].index));
+    $display("%0d reads of STATUS over %0d references", reads, count);
+    wait_done(frames[$]);
+    check_counters("references back to back");
+    query_all_positions(frames[$]);
+  endtask
+
+  bit edge_watch;
+  longint unsigned edge_last;
+  longint unsigned edge_counts [$];
+
+  // MBIST entered and left with ENABLE clear and nothing running. Every
+  // macro sits behind a root gate, and from the fall of mbist_en until the
+  // table clear is done each one must see every clk edge.
+  task automatic mbist_exit();
+    reference_frame earlier;
+    reference_frame after;
+    longint fall;
+    int missed = -1;
+
+    clear_counters();
+    earlier = random_reference(64, 32);
+    run_reference(earlier);
+    set_enable(0);
+    wait_idle(3000, "before MBIST");
+    mbist_en = 1;
+    tick(20);
+    mbist_en = 0;
+    fall = cycle;
+    first_ready = 0;
+    epoch++;
+
+    edge_watch = 1;
+    edge_counts.delete();
+    edge_last = hme_macro_watch::clock_edges;
+    fork
+      while (edge_watch) begin
+        tick();
+        edge_counts.push_back(hme_macro_watch::clock_edges - edge_last);
+        edge_last = hme_macro_watch::clock_edges;
+      end
+    join_none
+    wait_clear(0);
+    edge_watch = 0;
+    if (clear_seen_until - fall < SCRUB_CYCLES / 2)
+      fail($sformatf("table clear seen for only %0d cycles after mbist_en fell", clear_seen_until - fall));
+    for (int index = 0; index < clear_seen_until - fall && missed < 0; index++)
+      if (edge_counts[index] != MACROS)
+        missed = index;
+    if (missed >= 0)
+      fail($sformatf("%0d of %0d macros clocked at the clk edge %0d cycles after mbist_en fell, in the table clear",
+                     edge_counts[missed], MACROS, missed + 1));
+    else
+      $display("every macro clocked at the %0d edges after mbist_en fell", clear_seen_until - fall);
+
+    // the table is empty and the engine runs
+    clear_counters();
+    set_enable(1);
+    for (int index = 0; index < 200; index++)
+      query_random_position(earlier);
+    wait_queries();
+    after = random_reference(64, 32);
+    run_reference(after);
+    check_counters("first reference after MBIST");
+    query_all_positions(after);
+  endtask
+
   initial begin
     crc_setup();
     if (crc_text("123456789") != 32'hE3069283)
@@ -2438,8 +2833,9 @@ module hme_tb;
     random_seed(crc_text(test));
     case (test)
       "workload": watchdog_cycles = 150000;
-      "content": watchdog_cycles = 100000;
-      "references": watchdog_cycles = 90000;
+      "content": watchdog_cycles = 150000;
+      "references": watchdog_cycles = 150000;
+      "status_scrub": watchdog_cycles = 90000;
       default: watchdog_cycles = 60000;
     endcase
     failed = 0;
@@ -2464,6 +2860,8 @@ module hme_tb;
     layout_clear(0);
     census_count = 0;
     axil_busy = 0;
+    clear_seen_until = 0;
+    edge_watch = 0;
     last_axil_edge = 0;
     release_edge = 0;
     resume_pending = 0;
@@ -2484,8 +2882,24 @@ module hme_tb;
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
       "mbist": test_mbist();
+      "status_scrub", "one_slice", "frame_start", "enable_start", "mbist_leave": begin
+        power_up();
+        set_enable(1);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
+
+    // checks that follow the run on their subject, or run alone
+    if (test == "references" || test == "status_scrub")
+      status_in_scrubs(32);
+    if (test == "content" || test == "one_slice")
+      one_slice_load();
+    if (test == "edges" || test == "frame_start")
+      frame_in_scrub();
+    if (test == "enable" || test == "enable_start")
+      start_beats();
+    if ((test == "mbist" && !$test$plusargs("bist_")) || test == "mbist_leave")
+      mbist_exit();
 
     wait_queries();
     tick(20);

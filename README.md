@@ -99,7 +99,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the testbench with coverage and
 mutants through `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the slice flow through placement with the floorplan check and
+both levels, the top's testbench again at POSITIONS_PER_CYCLE = 3
+(`make bench-p3`), the slice flow through placement with the floorplan check and
 its bad input, `signoff run --early` at both levels, and the four-state
 reset check with its bad input. It prints a closing line `N passed, N
 failed`.
