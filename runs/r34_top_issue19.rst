@@ -161,7 +161,8 @@ under their rows, and levels failed.
   draw (the release condition of intake beat 6, a slot-rank bit of way 0,
   a sweep's commit), as in r33.
 - bench 15 of 15 items with the stripe at 38,928 cycles, query latency 9
-  and MBIST 5,146 cycles; insertion of a 1920x1080 reference 1,167,840
+  and MBIST 5,146 cycles, on the bench as it stood before the checks of
+  commit bf4fde6 were merged; insertion of a 1920x1080 reference 1,167,840
   cycles against 1,200,000.
 
 The slice's whole run on r34's database (`signoff run
