@@ -162,7 +162,9 @@ under their rows, and levels failed.
   a sweep's commit), as in r33.
 - bench 15 of 15 items with the stripe at 38,928 cycles, query latency 9
   and MBIST 5,146 cycles, on the bench as it stood before the checks of
-  commit bf4fde6 were merged; insertion of a 1920x1080 reference 1,167,840
+  commit bf4fde6 were merged (the merged bench, run after it with
+  `--only lock,design,bench`, also passes 15 of 15 items in 1,771 s with
+  the same figures); insertion of a 1920x1080 reference 1,167,840
   cycles against 1,200,000.
 
 The slice's whole run on r34's database (`signoff run
