@@ -878,12 +878,7 @@ of its own cells in the arms.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that moved the hash pipeline's gates onto
-``clk``, bab2f50 (see Clocks). A later RTL change needs a reason from a timing or
-sign-off report, a review case or a failing test, and its commit names it.
-Changes after the freeze are named in their commits with their reasons.
-Those built in run r34 are the root gate and drain repairs, the
-distributor's room widths at P = 3, the FRAME capture at the start beat,
-the SCRUBBING timing and the registered mbist_en (see Clocks and Reference
-slots), all for failing tests, and the beat gates' one-hot enable (see
-Clocks), for run r33's slack report.
+The RTL is frozen from commit bab2f50, which moved the hash pipeline's gates
+onto ``clk`` (see Clocks). A later RTL change needs a reason from a timing or
+sign-off report, a review case or a failing test, and its commit message
+names the change and its reason.

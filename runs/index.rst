@@ -358,4 +358,4 @@ views with a 10% derate, so they are estimates.
      - 6 at global route, cleared in detailed routing
      - 0 after 8 passes, and 0 after 17 passes of the ECO's reroute
      - 249,517 cells routed (top 70,777); IR drop 1.42%; scan flush passes on all 36 chains
-     - r34_top_issue19.rst
+     - r34_top_repaired_rtl.rst

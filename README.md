@@ -72,34 +72,12 @@ the macros' clock edges, so the query gate, which clocks no macro, is not
 watched. The bench at POSITIONS_PER_CYCLE = 3 runs only in `make bench-p3`,
 without coverage or mutants.
 
-RTL freeze is declared at the commit that moves the hash pipeline's inner
-clock gates onto the ungated clock (commit bab2f50).
-From then on an RTL change needs a reason from a report, a review or a
-failing test. That change came from the tree of r21, where every gate behind
-the hash root gate got a full tree of its own, so the top's registers sat
-about 900 ps deep at SS and the 5% derate counted on most of it. The bench
-passed all its runs with it and synthesis shows no clock gate behind another,
-and the top's figures above from r22 on are from the frozen RTL. The reset net was taken off the root gates' enable after the
-tree of r17 failed it by 364 ps. The cell count misses the estimate by 104%
-with POSITIONS_PER_CYCLE = 2 (run r02 chose 2 over 3, which gave more
-cells); the design is neither padded nor cut to meet it. Two distributor
-changes followed the freeze: send registers, from r30's slack report
-(commit 58f1fc0, built in r31), and the lane's code in the recent-key
-ring's order, from a failing dither test (commit 263110a, built in r32).
-For r32's slack report, commit 24ebd39 (built in r33) gave the distributor
-a group register ahead of its choice and the response merge eight copies of
-its read pointer; the top's bench passes on it, and the stripe
-takes 38,928 cycles against 38,924. Commit c20620c (built in r34) mends the
-top-level faults that simulation showed at the ports: the root gates closing
-while a start beat or a reference start was still to pass behind them, the
-distributor's room sum wrapping at POSITIONS_PER_CYCLE = 3, FRAME taken at
-the end of the scrub instead of at the start beat, SCRUBBING shown a cycle
-early, and mbist_en reaching the root gate enables untimed. Commit c4734de
-(built in r34), for r33's slack report, opens each pixel-row beat gate from
-a one-hot register of the next beat. The sign-off bench passes 15 of 15 items on
-c4734de with the stripe at 38,928 cycles, and the bench with the checks for
-these repairs passes every run at POSITIONS_PER_CYCLE = 2 and 3, each of
-those checks failing on the RTL before c20620c.
+RTL freeze is declared at commit bab2f50, which moves the hash pipeline's
+inner clock gates onto the ungated clock. From then on an RTL change needs a
+reason from a report, a review or a failing test, and every later change is
+named with its reason in its commit message. The cell count misses its
+estimate (the figures above); the design is neither padded nor cut to meet
+it.
 
 `.ci/run` took 65 minutes 50 seconds with an empty HOME on a new machine
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
