@@ -71,6 +71,40 @@ foreach inst $macros {
   puts "block $name: [llength [dict get $send_pins $name]] registers drive it"
 }
 
+# port registers
+# Sign-off holds every register on a core-clock port path within the port
+# skew limit of the mean register arrival, so none of them is delayed to a
+# block's latency: a register that both takes a port and drives a slice
+# (the registered mbist_en) stays on the balanced tree, and hold repair
+# delays its data to the slice instead.
+set port_clock_pins {}
+set core_ports_in [get_ports -quiet {s_pix_tdata* s_pix_tvalid s_pix_tlast s_pix_tuser qry_valid qry_key* qry_size cand_ready rst_n mbist_en scan_in*}]
+set core_ports_out [get_ports -quiet {s_pix_tready qry_ready cand_valid cand_count* cand_data* scan_out*}]
+foreach pin [concat \
+    [get_fanout -from $core_ports_in -endpoints_only -flat] \
+    [get_fanin -to $core_ports_out -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell] || $cell eq "NULL"} {
+    continue
+  }
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"]
+  if {[llength $clock_pin] == 1 && ![dict exists $clock_taps [get_property $cell ref_name]]} {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+puts "port registers: [dict size $port_clock_pins]"
+foreach name [dict keys $send_pins] {
+  set kept {}
+  foreach pin [dict get $send_pins $name] {
+    if {[dict exists $port_clock_pins $pin]} {
+      puts "block $name: port register [get_full_name [get_cells -of_objects [get_pins $pin]]] stays on the balanced tree"
+    } else {
+      lappend kept $pin
+    }
+  }
+  dict set send_pins $name $kept
+}
+
 set clock_tree_options {}
 if {[info exists clock_tree_flags]} {
   set clock_tree_options $clock_tree_flags
@@ -634,12 +668,17 @@ foreach inst $macros {
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
-# The mode pins hold one value in each mode, so their own paths are kept out
-# of setup repair, as at global route: scan_en switches only in shift mode,
-# at a tenth of the flow's clock, and mbist_en only between modes. The collar
-# bypass that test_mode selects carries data only in shift mode.
+# The mode pins that hold one value in each mode are kept out of setup
+# repair, as at global route: scan_en switches only in shift mode, at a tenth
+# of the flow's clock. The collar bypass that test_mode selects carries data
+# only in shift mode. A level whose functional mode times mbist_en from its
+# port names the free pins in flow_setup_free_ports.
 set_case_analysis 0 [get_ports test_mode]
-set_false_path -setup -from [get_ports {scan_en mbist_en}]
+set setup_free_ports {scan_en mbist_en}
+if {[info exists flow_setup_free_ports]} {
+  set setup_free_ports $flow_setup_free_ports
+}
+set_false_path -setup -from [get_ports $setup_free_ports]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -757,8 +796,13 @@ set_dont_touch $tree_cells
 puts "clock tree: [llength $tree_cells] cells held for repair"
 
 # The last-gasp phase restores its journal once for each failing endpoint,
-# which took over 40 minutes with 1,700 of them at the top.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20 -skip_last_gasp
+# which took over 40 minutes with 1,700 of them at the top. With a
+# repair_tns of 0 the resizer works on the worst endpoint alone.
+set repair_tns 0
+if {[info exists cts_repair_tns]} {
+  set repair_tns $cts_repair_tns
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes 20 -skip_last_gasp
 unset_case_analysis [get_ports test_mode]
 if {![info exists hold_repair] || $hold_repair} {
   repair_timing -hold -hold_margin $hold_margin

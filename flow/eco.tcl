@@ -33,7 +33,12 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/reports/13_eco_routed.spef
 }
 
+# The SDC's case analysis stays until it is unset, so a mode read after
+# another starts from none.
 proc read_mode {mode} {
+  foreach port {test_mode scan_en mbist_en} {
+    catch {unset_case_analysis [get_ports $port]}
+  }
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc constraints/$::design.sdc
@@ -150,7 +155,36 @@ if {[info exists eco_clock_slew]} {
         set load_x [expr {$load_x + double($pin_x) / [llength $far_loads]}]
         set load_y [expr {$load_y + double($pin_y) / [llength $far_loads]}]
       }
-      if {$wire_slew > $eco_clock_slew} {
+      if {[info exists eco_clock_split_pins]} {
+        # The far pins go in groups of at most eco_clock_split_pins, taken
+        # in order along the longer side of their box, each behind a tree
+        # buffer at the group's centre. A new net has no extracted wires in
+        # this session, so the next round can't judge it.
+        set points {}
+        foreach pin $far_loads {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+          lappend points [list $pin $pin_x $pin_y]
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+        set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set groups [expr {int(ceil(double([llength $points]) / $eco_clock_split_pins))}]
+        set size [expr {int(ceil(double([llength $points]) / $groups))}]
+        for {set first 0} {$first < [llength $points]} {incr first $size} {
+          set group [lrange $points $first [expr {$first + $size - 1}]]
+          set group_x 0.0
+          set group_y 0.0
+          foreach point $group {
+            set group_x [expr {$group_x + double([lindex $point 1]) / [llength $group]}]
+            set group_y [expr {$group_y + double([lindex $point 2]) / [llength $group]}]
+          }
+          insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [lmap point $group {lindex $point 0}] \
+            -location [list [expr {$group_x / $units}] [expr {$group_y / $units}]] \
+            -buffer_name eco_clock_split -net_name eco_clock_split_net
+          incr clock_split
+        }
+      } elseif {$wire_slew > $eco_clock_slew} {
         lassign [$db_inst getLocation] x y
         set location [list [expr {($x + $load_x) / 2 / $units}] [expr {($y + $load_y) / 2 / $units}]]
         insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $far_loads -location $location \
@@ -296,6 +330,26 @@ foreach mode {func mbist} {
       puts "eco: no R cell left on the path to [get_full_name [get_property $path endpoint]]"
       break
     }
+  }
+}
+
+# setup repair on the extracted wires
+# The tree and global-route stages repair every failing endpoint, and this
+# one repairs them again on the routed wires, in each mode that the
+# functional period times. The mode pins that every mode holds stay out.
+if {[info exists eco_setup_repair_tns]} {
+  set_dont_use $dont_use
+  unset_dont_use {SDFH*}
+  set setup_free_ports {scan_en mbist_en}
+  if {[info exists flow_setup_free_ports]} {
+    set setup_free_ports $flow_setup_free_ports
+  }
+  foreach mode {func mbist} {
+    read_mode $mode
+    set_false_path -setup -from [get_ports $setup_free_ports]
+    puts "eco: $mode setup [format %.1f [sta::worst_slack -max]] ps (TNS [format %.1f [sta::total_negative_slack -max]] ps) before repair"
+    repair_timing -setup -setup_margin 0 -repair_tns $eco_setup_repair_tns -max_passes 20 -skip_last_gasp
+    puts "eco: $mode setup [format %.1f [sta::worst_slack -max]] ps (TNS [format %.1f [sta::total_negative_slack -max]] ps) after repair"
   }
 }
 

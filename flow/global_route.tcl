@@ -60,11 +60,16 @@ reroute design
 estimate_parasitics -global_routing
 
 # setup repair
-# The mode pins hold one value in each mode, so their own paths are kept out
-# of setup repair. The collar bypass that test_mode selects carries data only
-# in shift mode, at ten times the period. Hold repair sees all of them again.
+# The mode pins that hold one value in each mode are kept out of setup
+# repair (flow_setup_free_ports, as at the tree stage). The collar bypass
+# that test_mode selects carries data only in shift mode, at ten times the
+# period. Hold repair sees all of them again.
 set_case_analysis 0 [get_ports test_mode]
-set_false_path -setup -from [get_ports {scan_en mbist_en}]
+set setup_free_ports {scan_en mbist_en}
+if {[info exists flow_setup_free_ports]} {
+  set setup_free_ports $flow_setup_free_ports
+}
+set_false_path -setup -from [get_ports $setup_free_ports]
 set repair_tns 100
 if {[info exists grt_repair_tns]} {
   set repair_tns $grt_repair_tns

@@ -12,11 +12,15 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup repair at the functional period
-# Every mode holds the test pins by case analysis, so no timed path starts
-# at them. Left in, their 1 ns paths to every scan enable pin and collar
-# select would take all the repair effort.
+# The test pins that every mode holds by case analysis start no timed path.
+# Left in, their 1 ns paths to every scan enable pin and collar select would
+# take all the repair effort.
 if {[info exists setup_repair_margin]} {
-  set_false_path -from [get_ports {test_mode scan_en mbist_en}]
+  set free_ports {test_mode scan_en mbist_en}
+  if {[info exists flow_setup_free_ports]} {
+    set free_ports [concat test_mode $flow_setup_free_ports]
+  }
+  set_false_path -from [get_ports $free_ports]
   repair_timing -setup -setup_margin $setup_repair_margin
 }
 

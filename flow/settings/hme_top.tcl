@@ -89,10 +89,15 @@ set grt_allow_congestion 1
 # iterations, most at the west end of the horizontal arm and in the slice
 # pins' cells beside it; with 15% held back, 861.
 set grt_layer_adjustment 0.15
-# After the balanced tree of r17, 1,700 endpoints failed setup, most by the
-# derate across the balancing chains rather than by their logic; repair at
-# global route works on the worst endpoints only, as at the tree stage.
-set grt_repair_tns 0
+# The tree and global-route stages repair every failing setup endpoint. With
+# the worst endpoint alone, the rest kept the buffering of placement, such as
+# the root gate enable's two BUFx2 at 120 ps of slew to the slice gates.
+set grt_repair_tns 100
+set cts_repair_tns 100
+# The functional mode times mbist_en from its port, so the flow's repair
+# times it too; only scan_en, which switches in shift mode alone, is left
+# out of setup repair.
+set flow_setup_free_ports {scan_en}
 
 # clock tree
 set clock_layer M5
@@ -173,3 +178,9 @@ set eco_hold_fast_allowance 20
 # worst pin read 100.5 ps at SS against 91.9 ps at TT. At 66 ps two pins of
 # r33 were left at 60.5 ps at TT after the reroute.
 set eco_clock_slew 60
+# far pins of a clock net over the target go in groups of at most five,
+# each behind a tree buffer at its centre
+set eco_clock_split_pins 5
+# every failing setup endpoint is repaired on the extracted wires before
+# the hold repair
+set eco_setup_repair_tns 100
