@@ -380,6 +380,86 @@ proc clock_quantile {quantile} {
   set sorted [lsort -real $arrivals]
   return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
 }
+# root gates up the tree
+# The tree builder hangs a root gate at a leaf of the ungated tree, so the
+# registers behind it sit a whole subtree below a leaf, and where they are
+# the latest branch every other branch is delayed to them. A gate named in
+# clock_lift_gates moves up the plain buffers above it until its registers'
+# balance quantile comes down to that of the registers outside it, by at most
+# clock_lift_limit ps, which its enable's clock-gating check gives up.
+proc clock_behind {net gate_net} {
+  global behind_cache
+  set key [get_full_name $net]
+  if {[dict exists $behind_cache $key]} {
+    return [dict get $behind_cache $key]
+  }
+  if {$key eq $gate_net} {
+    set result 1
+  } else {
+    set up [clock_parent $net]
+    set result [expr {$up eq "" ? 0 : [clock_behind $up $gate_net]}]
+  }
+  dict set behind_cache $key $result
+  return $result
+}
+proc list_quantile {values quantile} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+}
+if {[info exists clock_lift_gates] && [info exists clock_balance_quantile]} {
+  foreach gate_name $clock_lift_gates {
+    set gate_input [get_pins $gate_name/CLK]
+    set gate_net [get_full_name [get_nets -of_objects [get_pins $gate_name/GCLK]]]
+    set behind_cache {}
+    set own {}
+    set others {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || $net eq "NULL"} {
+        continue
+      }
+      if {[clock_behind $net $gate_net]} {
+        lappend own [late_arrival $pin]
+      } else {
+        lappend others [late_arrival $pin]
+      }
+    }
+    set own_level [list_quantile $own $clock_balance_quantile]
+    set other_level [list_quantile $others $clock_balance_quantile]
+    set lift [expr {min($own_level - $other_level, $clock_lift_limit)}]
+    set before [late_arrival $gate_input]
+    set choice [get_full_name [get_nets -of_objects $gate_input]]
+    if {$lift > $clock_balance_tolerance} {
+      set wanted [expr {$before - $lift}]
+      set net [get_nets -of_objects $gate_input]
+      while {1} {
+        if {![string match BUF* [clock_driver_master $net]]} {
+          break
+        }
+        set up [clock_parent $net]
+        if {$up eq "" || ![string match BUF* [clock_driver_master $up]]} {
+          break
+        }
+        # the driver of the net above is the arrival that the gate would take
+        set driver [get_pins -of_objects $up -filter "direction == output"]
+        if {[late_arrival $driver] < $wanted} {
+          break
+        }
+        set choice [get_full_name $up]
+        set net $up
+      }
+      if {$choice ne [get_full_name [get_nets -of_objects $gate_input]]} {
+        disconnect_pin [get_nets -of_objects $gate_input] $gate_input
+        connect_pin [get_nets $choice] $gate_input
+        estimate_parasitics -placement
+      }
+    }
+    puts "root gate $gate_name: [llength $own] registers at [format %.0f $own_level] ps, [llength $others] others at\
+      [format %.0f $other_level] ps ([format %.0f [expr {$clock_balance_quantile * 100}]]%), clock from $choice,\
+      [format %.0f $before] ps before, [format %.0f [late_arrival $gate_input]] ps after"
+  }
+}
+
 if {[array exists block_latency] && [info exists clock_balance_quantile]} {
   set register_target [clock_quantile $clock_balance_quantile]
   foreach inst $macros {

@@ -333,6 +333,87 @@ foreach mode {func mbist} {
   }
 }
 
+# port registers later on their clock
+# Sign-off holds a register on a core-clock port path within the port skew
+# limit of the mean register arrival, and measures an input budget from that
+# mean. A port register whose input path fails setup here takes delay buffers
+# at its clock pin: as many as its setup asks for, as its own paths from it
+# allow, and as keep it within eco_port_skew ps after the mean, at SS on the
+# extracted wires.
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+proc pin_setup_slack {args} {
+  set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+if {[info exists eco_port_skew]} {
+  read_mode func
+  sta::worst_slack -max
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [late_arrival $pin]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set limit [expr {$mean + $eco_port_skew}]
+  set port_inputs [get_ports -quiet {s_pix_tdata* s_pix_tvalid s_pix_tlast s_pix_tuser qry_valid qry_key* qry_size
+    cand_ready rst_n mbist_en scan_in*}]
+  set delayed 0
+  set seen {}
+  foreach data_pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $data_pin]
+    if {![llength $cell] || [dict exists $seen [get_full_name $cell]]} {
+      continue
+    }
+    dict set seen [get_full_name $cell] 1
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"]
+    if {[llength $clock_pin] != 1 || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set data_slack [pin_setup_slack -to [get_pins -of_objects $cell -filter "name == D"]]
+    if {$data_slack >= 0} {
+      continue
+    }
+    set arrival [late_arrival $clock_pin]
+    set output_slack [pin_setup_slack -from $clock_pin]
+    set shift [expr {min(-$data_slack + 10.0, $limit - $arrival, $output_slack - 10.0)}]
+    set steps [expr {int(floor($shift / $eco_port_skew_step))}]
+    puts "eco: port register [get_full_name $cell]: setup [format %.1f $data_slack] ps, from it\
+      [format %.1f $output_slack] ps, clock at [format %.1f $arrival] ps against a mean of\
+      [format %.1f $mean] ps, [expr {max($steps, 0)}] delay buffers"
+    if {$steps <= 0} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set load $clock_pin
+    set chain {}
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $block_delay_buffer -load_pins [list $load] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay_net
+      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      lappend chain [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      incr delayed
+    }
+    # the later repairs leave the chain as it is, as they do the tree
+    foreach buffer $chain {
+      $buffer setDoNotTouch 1
+    }
+  }
+  puts "eco: [format %.1f $mean] ps mean register arrival at SS, $delayed delay buffers at port registers' clock pins"
+}
+
 # setup repair on the extracted wires
 # The tree and global-route stages repair every failing endpoint, and this
 # one repairs them again on the routed wires, in each mode that the

@@ -145,6 +145,14 @@ set block_delay_steps 20
 # to 1,050 ps and the free ones at 320 to 480 (r16). The tree stage delays every early branch to the arrival that 97%
 # of the registers reach, within a tolerance.
 set clock_balance_quantile 0.97
+# The hash root gate hangs at a leaf of the ungated tree, and its registers,
+# a subtree below it, were the latest branch that every other branch was
+# delayed to.
+# The tree stage moves it, and the query root gate where its branch is the
+# later, up the plain buffers above, by at most 150 ps, which their enable's
+# clock-gating check gives up.
+set clock_lift_gates {u_clock_root.u_hash_gate.u_cell u_clock_root.u_query_gate.u_cell}
+set clock_lift_limit 150
 set clock_balance_tolerance 15
 # After routing, r31's registers behind the query root gate arrived 113 ps
 # later than the placement estimate, where the crossing's congestion pushed
@@ -184,3 +192,9 @@ set eco_clock_split_pins 5
 # every failing setup endpoint is repaired on the extracted wires before
 # the hold repair
 set eco_setup_repair_tns 100
+# A port register whose input path fails setup after routing takes delay
+# buffers (block_delay_buffer, about 30 ps each at SS) at its clock pin, up to
+# 35 ps after the mean register arrival at SS, 15 ps inside sign-off's port
+# skew limit of 50 ps.
+set eco_port_skew 35
+set eco_port_skew_step 30
