@@ -656,7 +656,11 @@ root gate there would put the slice's registers, one slice latency behind
 the gate, up to about 290 ps after the top's (run r22). Before the balancing,
 each slice's root gate therefore moves up the buffers above it to the
 latest tree net that lets the slice's registers meet the arrival of the
-top's.
+top's. The hash root gate and the query root gate move up the plain buffers
+above them too, by at most 150 ps, until their registers come no later than
+the rest at the balancing level of 97%: left at a leaf, the hash pipeline's
+registers, a subtree below it, are the latest branch, and every other branch
+is delayed to them.
 
 Each slice's clock pin and each line buffer's clock pins are tapped from the
 tree above their registers, so that they lead them: a slice by its own
@@ -667,7 +671,15 @@ registers that drive a slice's inputs then arrive with the slice's
 registers, and the hold check at the slice's inputs sees no skew. Where a
 slice's tap still leads by too little, the registers that drive it are
 delayed by a chain of their own, and a line buffer that leads by too much
-gets a chain at its clock pins.
+gets a chain at its clock pins. Port registers are never delayed so: the
+registered mbist_en, which drives every slice, keeps the tree's arrival,
+within the port skew limit of the mean, and its hold to the slices is
+repaired in its data path.
+
+After routing, a port register whose input path still fails setup takes
+delay buffers at its clock pin, as far as its own paths allow and up to
+35 ps after the mean register arrival at SS, inside the port skew limit of
+50 ps.
 
 Resets
 ------
