@@ -359,3 +359,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 8 passes, and 0 after 17 passes of the ECO's reroute
      - 249,517 cells routed (top 70,777); IR drop 1.42%; scan flush passes on all 36 chains
      - r34_top_repaired_rtl.rst
+   * - r35
+     - hme_top
+     - r34's RTL and placement; hash root gate moved up the tree, port registers kept off the slices' delay chains, setup repair at every endpoint at the tree, global route and ECO, port registers' clock delay and grouped clock splits in the ECO; tree to GDS; whole sign-off run (and the slice's whole run again)
+     - -161.5 routed, extracted (-149.7 at global route)
+     - -1.83
+     - -5.3 (FF), -0.17 (SS)
+     - 7 at global route, cleared in detailed routing
+     - 0 after 8 passes, and 0 after 9 passes of the ECO's reroute
+     - 248,832 cells routed (top 70,092); IR drop 1.42%; port skew passes; scan flush passes on all 36 chains
+     - r35_top_hash_gate_lift.rst

@@ -11,46 +11,49 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![routed top, run r34](runs/images/top_r34_route.png)
+![routed top, run r35](runs/images/top_r35_route.png)
 
-The routed top (run r34): the four slices around the
+The routed top (run r35): the four slices around the
 cross-shaped spine, with the line buffers in the vertical arm and a
 horizontal arm of 40 um.
 
 The slice `hme_slice` gave SIGNOFF PASS (27 checks passed) in its whole run
 on r30's database and the RTL of commit 24ebd39. Rebuilt with r30's figures
-in r34, its whole run gave SIGNOFF FAIL with 26 checks passed, its rtl check
-failing there and passing when run alone (a 'tool:' row in signoff/pending).
-The top, and so the design, is **not signed off**. The figures below are from the runs named
+in r34, its whole run beside r35 gave SIGNOFF OPEN with 27 checks passed,
+its rtl check open on a 'tool:' row in signoff/pending (it fails in the
+whole run and passes when run alone).
+The top, and so the design, is **not signed off**: its whole run on r35
+gave SIGNOFF OPEN with slack, clocks and levels open. The figures below are from the runs named
 beside them, and runs/ holds their records.
 
 ## Targets
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25, r30 and r34); top -152.7 ps at global route and -179.6 ps routed and extracted (r34, TNS -24.8 ns; r33 -109.1 ps), a miss; every failing path runs from the cand_ready port to the response merge's read-pointer copies and the query router's count, whose registers take their clock about 150 ps before the port budget's reference at SS; r33's beat-gate enables and filter compare no longer appear | r25, r34 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30, r34); top -10.8 ps at FF and -30.8 ps at SS from the mbist_en port to its register, which the functional mode now times, and -7.8 ps at FF at one scan input (r34; r33 -0.085 ps), a miss | r25, r34 |
-| flat timing | setup and hold in every mode across both levels | on r34: func -198.7 ps setup at SS and -25.9 ps at FF (cand_ready to the merge's read-pointer copies), -13.2 ps hold at SS (mbist_en) and -7.8 ps at FF, mbist as func, every driver annotated; a miss (r33: -109.1 ps setup, -0.1 ps hold) | `check-flat-timing` on r34 |
-| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 at POSITIONS_PER_CYCLE = 2 (the RTL of r33 and r34); 30 x 37,089 = 1,112,670 at 3 (`make bench-p3` on commit c4734de) | bench test=workload, r34 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25, r30 and r34); top -149.7 ps at global route and -161.5 ps routed and extracted (r35, 103 endpoints, TNS -1.83 ns; r34 -179.6 ps over 955 endpoints, TNS -24.8 ns; r33 -109.1 ps over 245, TNS -5.54 ns), a miss; 13 failing endpoints take cand_ready into the response merge's read-pointer copies and the query router's count and ready registers, and the other 90 miss by at most 16.3 ps | r25, r35 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30, r34); top -5.3 ps at FF at 6 scan inputs of the block-16 hash's entry registers and -0.17 ps at SS at one endpoint (r35; r34 -30.8 ps at SS from mbist_en, r33 -0.085 ps), a miss | r25, r35 |
+| flat timing | setup and hold in every mode across both levels | on r35: func -183.5 ps setup at SS and -10.2 ps at FF (cand_ready to the merge's read-pointer copies), hold -0.2 ps at SS and -5.3 ps at FF, mbist as func, every driver annotated; a miss (r34: -198.7 ps setup, -13.2 ps hold; r33: -109.1 ps setup, -0.1 ps hold) | `check-flat-timing` on r35 |
+| insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 at POSITIONS_PER_CYCLE = 2 (the RTL of r33 to r35); 30 x 37,089 = 1,112,670 at 3 (`make bench-p3` on commit c4734de) | bench test=workload, r35 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 249,517 routed (top 70,777, slice 44,685 x 4), +122.8%, a miss; r33 250,026 (top 71,286), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r34 |
+| cells | about 112,000 as placed | 248,832 routed (top 70,092, slice 44,685 x 4), +122.2%, a miss; r34 249,517 (top 70,777), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r35 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic of 50.1, 29.2, 41.0 and 19.7 um, a miss | `check-figures` on r34 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,603 to 2,604 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on the routed tops of r28 and r30 to r34, all 36 chains | `check-figures` on r34; `check-scan-slice` on r18; `check-scan-top` on r34 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic of 50.1, 29.2, 41.0 and 19.7 um, a miss | `check-figures` on r35 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,603 to 2,604 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on the routed tops of r28 and r30 to r35, all 36 chains | `check-figures` on r35; `check-scan-slice` on r18; `check-scan-top` on r35 |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r34); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 53 pins (72.9 ps, r34) | r34 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r34's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r34 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r34 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF FAIL with 26 checks passed on r34's equal rebuild, rtl failing in the whole run and passing alone (a 'tool:' row); top: SIGNOFF FAIL on r34's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, electrical, ir, bench, coverage, mutants and goals among them), slack and clocks open under their rows, and levels failing because the slice's whole run on r34 gave FAIL before its 'tool:' row was back | r33, r34 |
+| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r35); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 12 pins (79.5 ps, r35; r34 72.9 ps at 53 pins) | r35 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r35's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r35 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r35 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF OPEN with 27 checks passed on r34's equal rebuild (run beside r35), rtl open on a 'tool:' row, failing in the whole run and passing alone; top: SIGNOFF OPEN on r35's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, electrical, ir, bench, coverage, mutants and goals among them), slack and clocks open under their rows, levels open on the slice's 'tool:' row | r33, r35 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
 The slice's rtl check stands open against the sign-off command itself, in
 a pending row whose reason starts with 'tool:'. In the slice's whole runs on
-the databases of r14 to r30 and on r34's rebuild it reports 949 of 7,753
-registers whose next states differ from the RTL; the whole run beside r33
+the databases of r14 to r30 and in both whole runs on r34's rebuild (the
+second beside r35) it reports 949 of 7,753 registers whose next states
+differ from the RTL; the whole run beside r33
 on r30's database proved 8,064 of 8,084 registers equal, and the check run
 alone on r34's database (`signoff run signoff/hme_slice.toml --only rtl`,
 signoff 1.6d) passes 7 of 7 items. The slice's RTL is the same in r30 and r34;
