@@ -86,8 +86,8 @@ it.
 (all 10 steps passed, on commit 851c693, beside a slice build at eight
 threads), 4,370 seconds on the landing of commit 0eb0b23, 4,874
 seconds on that of commit aba34e3, 5,400 seconds on that of commit
-30f1024 and 4,204 seconds on that of commit 39e09fa, against an
-aim of 20 minutes and a limit of 180. Its longest
+30f1024, 4,204 seconds on that of commit 39e09fa and 5,731 seconds
+on that of commit 2b70a77, against an aim of 20 minutes and a limit of 180. Its longest
 steps are the slice's mutants in bench-slice (3,498 s) and the top's bench
 and coverage (3,165 s and 3,199 s, of which the simulator build of the top
 took 16 minutes); the four groups run side by side.
