@@ -681,6 +681,18 @@ delay buffers at its clock pin, as far as its own paths allow and up to
 35 ps after the mean register arrival at SS, inside the port skew limit of
 50 ps.
 
+Before that, a register whose input path from a stream, query or candidate
+port fails setup by more than 50 ps at SS after routing, and which lies more
+than 150 um from that port, moves toward its port, with the cells that feed
+only it, until it lies within 90 um of the port, and takes its clock from
+the nearest register behind the same clock gates, within 25 ps of its own
+arrival. The cells on the failing paths from that port are then placed
+between their neighbours on those paths, the nets between the moved cells
+and the rest are split behind a buffer at their driver, and the setup repair
+buffers the new wires. This keeps the query router's count and ready
+registers, which both take cand_ready and qry_valid and drive qry_ready,
+beside the west edge's ports rather than at the crossing.
+
 Resets
 ------
 

@@ -19,6 +19,12 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: $renamed nets renamed apart from their cells"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $wire_rc_file
+# a clock net that the edits make or change is estimated on the tree's layer,
+# as the tree stage builds it (the platform's clock wire is 2.7 times as
+# resistive as M5)
+if {[info exists clock_layer]} {
+  set_wire_rc -clock -layer $clock_layer
+}
 file mkdir $out_dir/reports
 
 # parasitics of the routed wires
@@ -98,6 +104,392 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set instances_before [$inst getName] [[$inst getMaster] getName]
 }
 set resized {}
+
+# port paths pulled to their ports
+# In r35 the query router's count and ready registers sat at the crossing,
+# about 310 um from cand_ready on the west edge, and the cand_fire gate that
+# they share with the merge's read-pointer copies sat beside them, so the
+# copies, 55 um from the port, took the signal over a 300 um round trip
+# (-161.5 ps at SS); ready_q's own path to qry_ready runs back to the same
+# edge, so a later clock could not serve it. The registers whose input path
+# from a port of eco_port_pull_ports fails setup by more than
+# eco_port_pull_slack ps here, and which lie more than
+# eco_port_pull_distance um from that port, move toward their ports' centre
+# with the cells that feed only them, scaled about that centre so that
+# theirs comes within eco_port_pull_target um of it, and each takes its
+# clock from the nearest register whose clock comes through the same gates
+# within eco_port_pull_clock ps. Then the cells on the failing paths from
+# those ports are straightened between their ends; the setup repair below
+# buffers the new wires.
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+# the gates and inverters between a clock pin and the root, root first
+proc clock_gating {pin} {
+  set chain {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {[llength $net]} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set chain [linsert $chain 0 [get_full_name $cell]]
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+    if {![llength $inputs]} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+  }
+  return $chain
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc combinational {inst} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"
+      || [[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  set cell [get_cells -quiet [$inst getName]]
+  if {![llength $cell]} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]] == 0}]
+}
+# the parasitics read from the routed wires stay with a net until it is
+# estimated again, so the nets of a moved cell are
+proc estimate_moved {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+proc move_inst {inst x y} {
+  global core_box relocated
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {int(round(min(max($x - $width / 2.0, [$core_box xMin]), [$core_box xMax] - $width)))}]
+  set y [expr {int(round(min(max($y - $height / 2.0, [$core_box yMin]), [$core_box yMax] - $height)))}]
+  $inst setLocation $x $y
+  dict set relocated [$inst getName] 1
+}
+
+set relocated {}
+set left_nets {}
+set pulled_cluster {}
+if {[info exists eco_port_pull_distance]} {
+  read_mode func
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core_box [$block getCoreArea]
+  sta::worst_slack -max
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend clock_pins [list $inst [get_full_name $pin] [late_arrival $pin]]
+    }
+  }
+  # each register's worst failing path from the ports
+  set worst {}
+  set pull_ports {}
+  foreach port [get_ports -quiet $eco_port_pull_ports] {
+    # the cells of each failing path, as database objects, since the moves
+    # below leave no path object valid
+    set chains {}
+    foreach path [find_timing_paths -path_delay max -from $port -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      set chain {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        set name [expr {[llength $cell] ? [sta::sta_to_db_inst $cell] : "port:[get_full_name $pin]"}]
+        if {[lindex $chain end] ne $name} {
+          lappend chain $name
+        }
+      }
+      lappend chains $chain
+      set slack [get_property $path slack]
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {$slack >= -$eco_port_pull_slack || ![llength $cell]} {
+        continue
+      }
+      dict set pull_ports [get_full_name $port] 1
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [llength [get_pins -of_objects $cell -filter "is_clock == 1"]] != 1} {
+        continue
+      }
+      if {![dict exists $worst [$inst getName]] || $slack < [lindex [dict get $worst [$inst getName]] 1]} {
+        dict set worst [$inst getName] [list $inst $slack [get_full_name $port]]
+      }
+    }
+    set port_paths([get_full_name $port]) $chains
+  }
+  # the far ones, and the centre of their ports
+  set group {}
+  set port_x 0.0
+  set port_y 0.0
+  dict for {name entry} $worst {
+    lassign $entry inst slack port
+    lassign [bterm_center [$block findBTerm $port]] x0 y0
+    lassign [inst_center $inst] x y
+    if {abs($x - $x0) + abs($y - $y0) > $eco_port_pull_distance * $units} {
+      dict set group $name $inst
+      set port_x [expr {$port_x + $x0}]
+      set port_y [expr {$port_y + $y0}]
+      puts "eco: port register $name: setup [format %.1f $slack] ps from $port,\
+        [format %.1f [expr {(abs($x - $x0) + abs($y - $y0)) / $units}]] um from it"
+    }
+  }
+  if {[dict size $group]} {
+    set port_x [expr {$port_x / [dict size $group]}]
+    set port_y [expr {$port_y / [dict size $group]}]
+    # the cells whose every load is in the group or among these cells
+    set members $group
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach {name inst} $members {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          foreach driver [$net getITerms] {
+            set candidate [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $members [$candidate getName]] || ![combinational $candidate]} {
+              continue
+            }
+            set exclusive 1
+            foreach output [$candidate getITerms] {
+              set output_net [$output getNet]
+              if {![$output isOutputSignal] || $output_net eq "NULL"} {
+                continue
+              }
+              if {[llength [$output_net getBTerms]]} {
+                set exclusive 0
+              }
+              foreach load [$output_net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                  set exclusive 0
+                }
+              }
+            }
+            if {$exclusive} {
+              dict set members [$candidate getName] $candidate
+              set changed 1
+            }
+          }
+        }
+      }
+    }
+    set center_x 0.0
+    set center_y 0.0
+    foreach {name inst} $group {
+      lassign [inst_center $inst] x y
+      set center_x [expr {$center_x + $x / [dict size $group]}]
+      set center_y [expr {$center_y + $y / [dict size $group]}]
+    }
+    set distance [expr {abs($center_x - $port_x) + abs($center_y - $port_y)}]
+    set fraction [expr {min(1.0, $eco_port_pull_target * $units / $distance)}]
+    if {[dict size $members] > $eco_port_pull_cells} {
+      puts "eco: [dict size $group] port registers with [expr {[dict size $members] - [dict size $group]}] cells of their\
+        own, over $eco_port_pull_cells, left in place"
+      set group {}
+    } else {
+      # towards the ports' centre, scaled about it
+      foreach {name inst} $members {
+        lassign [inst_center $inst] x y
+        move_inst $inst [expr {$port_x + ($x - $port_x) * $fraction}] [expr {$port_y + ($y - $port_y) * $fraction}]
+      }
+      set pulled_cluster $members
+      puts "eco: [dict size $group] port registers and [expr {[dict size $members] - [dict size $group]}] cells of their own\
+        moved from [format %.1f [expr {$distance / $units}]] to [format %.1f [expr {$distance * $fraction / $units}]] um\
+        of their ports' centre"
+    }
+    # clock from the nearest register behind the same gates
+    set gating {}
+    foreach {name inst} $group {
+      set pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
+      set own_arrival [late_arrival $pin]
+      set own_gating [clock_gating $pin]
+      lassign [inst_center $inst] x y
+      set candidates {}
+      foreach entry $clock_pins {
+        lassign $entry other other_pin arrival
+        if {[dict exists $group [$other getName]] || abs($arrival - $own_arrival) > $eco_port_pull_clock} {
+          continue
+        }
+        lassign [inst_center $other] other_x other_y
+        lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other_pin $arrival]
+      }
+      set chosen ""
+      foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance other_pin arrival
+        set net_name [get_full_name [get_nets -of_objects [get_pins $other_pin]]]
+        if {![dict exists $gating $net_name]} {
+          dict set gating $net_name [clock_gating [get_pins $other_pin]]
+        }
+        if {[dict get $gating $net_name] eq $own_gating} {
+          set chosen $candidate
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts "eco: $name: no register within $eco_port_pull_clock ps behind the same gates, clock left as it was"
+        continue
+      }
+      lassign $chosen distance other_pin arrival
+      set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      set net [[sta::sta_to_db_pin [get_pins $other_pin]] getNet]
+      lappend left_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      puts "eco: $name clocked from [$net getName] ([format %.1f [expr {$distance / $units}]] um away,\
+        [format %.1f $arrival] ps against [format %.1f $own_arrival] ps)"
+    }
+  }
+  # The cells on the failing paths from those ports, as timed before the
+  # move, each to the mean of its neighbours on those paths, ten times over:
+  # the ports, the registers and the cells off the paths stay where they
+  # are, and each path between them is straightened.
+  set neighbours {}
+  foreach port [dict keys $pull_ports] {
+    foreach chain $port_paths($port) {
+      foreach previous [lrange $chain 0 end-1] name [lrange $chain 1 end] {
+        dict lappend neighbours $name $previous
+        dict lappend neighbours $previous $name
+      }
+    }
+  }
+  # a port's own input buffer stays at the port
+  set path_cells {}
+  dict for {inst others} $neighbours {
+    if {[string match port:* $inst] || ![combinational $inst]} {
+      continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set at_port 1
+      }
+    }
+    if {!$at_port} {
+      dict set path_cells $inst [lsort -unique $others]
+    }
+  }
+  proc neighbour_center {inst} {
+    if {[string match port:* $inst]} {
+      return [bterm_center [[ord::get_db_block] findBTerm [string range $inst 5 end]]]
+    }
+    return [inst_center $inst]
+  }
+  for {set sweep 0} {$sweep < 10} {incr sweep} {
+    dict for {inst others} $path_cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach other $others {
+        lassign [neighbour_center $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      move_inst $inst [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]
+    }
+  }
+  puts "eco: [dict size $path_cells] cells on failing paths from [join [dict keys $pull_ports]] straightened,\
+    [dict size $relocated] cells moved in all"
+}
+
+# Every net now takes an estimate from placement and then the extracted
+# wires, and the nets of the moved cells an estimate again, so that a net
+# which the edits below make or change is estimated too, where r35's ECO,
+# with the extracted wires alone, timed its new clock groups and repair
+# buffers with no wire at all (setup -106.4 ps here against -161.5 ps after
+# the reroute, and hold and clock slew misses on the new groups). The moves
+# above come first, since a cell moved by hand after the estimate leaves the
+# estimator's state behind it (EST-0104 in the repair).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/reports/13_eco_routed.spef
+}
+foreach name [dict keys $relocated] {
+  estimate_moved [[ord::get_db_block] findInst $name]
+}
+foreach net $left_nets {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# The nets between the moved registers' cells and the rest: where a driver
+# that stayed keeps loads beside it, the moved loads go behind a buffer at
+# the driver, and where a moved driver keeps loads beside it, the loads left
+# behind do, so that the move lengthens no other path (a trial on r35's
+# routed database without this left the stream input's count_q[1], whose
+# scan link ran into a moved register, with 45 fF of wire and -126 ps on 606
+# paths into the pixel row).
+if {[dict size $pulled_cluster]} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set links 0
+  set seen {}
+  foreach {name inst} $pulled_cluster {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver ""
+      set inside {}
+      set outside {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        } elseif {[$other isInputSignal]} {
+          if {[dict exists $pulled_cluster [[$other getInst] getName]]} {
+            lappend inside $other
+          } else {
+            lappend outside $other
+          }
+        }
+      }
+      # the clock tree's cells are held, and their nets stay as they are
+      if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      if {[dict exists $pulled_cluster [[$driver getInst] getName]]} {
+        lassign [list $outside $inside] far near
+      } else {
+        lassign [list $inside $outside] far near
+      }
+      if {![llength $far] || ![llength $near]} {
+        continue
+      }
+      lassign [inst_center [$driver getInst]] x y
+      set pins [lmap load $far {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+      insert_buffer -buffer_cell $eco_port_pull_buffer -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name eco_pull_link -net_name eco_pull_link_net
+      incr links
+    }
+  }
+  puts "eco: $links nets between the moved cells and the rest split behind a buffer at their driver"
+}
+if {[dict size $relocated]} {
+  read_mode func
+  puts "eco: func setup [format %.1f [sta::worst_slack -max]] ps after the moves"
+}
 
 # clock slew
 # Sign-off holds register clock pins to 60 ps at TT. r32 read 91.9 ps at
@@ -340,10 +732,6 @@ foreach mode {func mbist} {
 # at its clock pin: as many as its setup asks for, as its own paths from it
 # allow, and as keep it within eco_port_skew ps after the mean, at SS on the
 # extracted wires.
-proc late_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e12}]
-}
 proc pin_setup_slack {args} {
   set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
   if {$path eq ""} {
@@ -429,7 +817,11 @@ if {[info exists eco_setup_repair_tns]} {
     read_mode $mode
     set_false_path -setup -from [get_ports $setup_free_ports]
     puts "eco: $mode setup [format %.1f [sta::worst_slack -max]] ps (TNS [format %.1f [sta::total_negative_slack -max]] ps) before repair"
-    repair_timing -setup -setup_margin 0 -repair_tns $eco_setup_repair_tns -max_passes 20 -skip_last_gasp
+    # Removing a buffer merges the global routes of two nets, and a route
+    # that no longer reaches a moved cell's pin stops the repair (GRT-0703),
+    # so no buffer is removed here.
+    repair_timing -setup -setup_margin 0 -repair_tns $eco_setup_repair_tns -max_passes 20 -skip_last_gasp \
+      -skip_buffer_removal
     puts "eco: $mode setup [format %.1f [sta::worst_slack -max]] ps (TNS [format %.1f [sta::total_negative_slack -max]] ps) after repair"
   }
 }
@@ -532,14 +924,22 @@ foreach mode {func mbist shift} {
 
 # legalize the new and resized cells with every other cell locked
 set moving {}
+set added 0
+set changed_size 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $instances_before $name]
-      || [regsub {_(R|L|SL)$} [dict get $instances_before $name] ""] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
+  if {![dict exists $instances_before $name]} {
+    dict set moving $name 1
+    incr added
+  } elseif {[regsub {_(R|L|SL)$} [dict get $instances_before $name] ""] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
+    dict set moving $name 1
+    incr changed_size
+  } elseif {[dict exists $relocated $name]} {
     dict set moving $name 1
   }
 }
-puts "eco: [dict size $resized] cells sized up, [expr {[dict size $moving] - [dict size $resized]}] buffers added, [dict size $swapped] cells to L flavour"
+puts "eco: $added cells added, $changed_size resized ([dict size $resized] by the slew passes), [dict size $relocated] moved,\
+  [dict size $swapped] cells to L flavour"
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {

@@ -198,3 +198,14 @@ set eco_setup_repair_tns 100
 # skew limit of 50 ps.
 set eco_port_skew 35
 set eco_port_skew_step 30
+# Port registers whose input path fails setup by more than 50 ps after
+# routing, 150 um or more from the port, move with the cells that feed only
+# them to within 90 um of their ports (r35: the query router's count and
+# ready registers, 315 um from cand_ready, -102 to -144 ps before the ECO).
+set eco_port_pull_ports {s_pix_tdata* s_pix_tvalid s_pix_tlast s_pix_tuser qry_valid qry_key* qry_size cand_ready}
+set eco_port_pull_slack 50
+set eco_port_pull_distance 150
+set eco_port_pull_target 90
+set eco_port_pull_clock 25
+set eco_port_pull_cells 200
+set eco_port_pull_buffer BUFx4_ASAP7_75t_R
