@@ -178,8 +178,44 @@ proc estimate_moved {inst} {
     }
   }
 }
+# A point inside a hardened block or a memory, with eco_port_pull_halo um
+# round it, goes to the nearest point outside: on r35's layout the straight
+# line from the west edge's ports to the query router crosses the south-west
+# slice, and the legalizer then put the cells so placed up to 45 um away on
+# the arm's edge, which left 10 nets over the slew limit in run r36.
+proc outside_blocks {x y} {
+  global eco_port_pull_halo
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {$eco_port_pull_halo * $units}]
+  for {set round 0} {$round < 4} {incr round} {
+    set inside 0
+    foreach block_inst [[ord::get_db_block] getInsts] {
+      if {![[$block_inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$block_inst getBBox]
+      set x0 [expr {[$box xMin] - $halo}]
+      set x1 [expr {[$box xMax] + $halo}]
+      set y0 [expr {[$box yMin] - $halo}]
+      set y1 [expr {[$box yMax] + $halo}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      }
+    }
+    if {!$inside} {
+      break
+    }
+  }
+  return [list $x $y]
+}
 proc move_inst {inst x y} {
   global core_box relocated
+  if {[info exists ::eco_port_pull_halo]} {
+    lassign [outside_blocks $x $y] x y
+  }
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set x [expr {int(round(min(max($x - $width / 2.0, [$core_box xMin]), [$core_box xMax] - $width)))}]
@@ -412,6 +448,22 @@ if {[info exists eco_port_pull_distance]} {
   }
   puts "eco: [dict size $path_cells] cells on failing paths from [join [dict keys $pull_ports]] straightened,\
     [dict size $relocated] cells moved in all"
+}
+
+# the moved cells are legalized at once, with every other cell locked, so
+# that the repairs below time them where they will stay
+if {[dict size $relocated]} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $relocated [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Every net now takes an estimate from placement and then the extracted

@@ -209,3 +209,7 @@ set eco_port_pull_target 90
 set eco_port_pull_clock 25
 set eco_port_pull_cells 200
 set eco_port_pull_buffer BUFx4_ASAP7_75t_R
+# A moved cell's place keeps 2 um off a slice and a line buffer (r36: cells
+# placed on the straight line from the ports to the router, across the
+# south-west slice, were legalized up to 45 um away).
+set eco_port_pull_halo 2.0
