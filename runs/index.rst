@@ -369,3 +369,13 @@ views with a 10% derate, so they are estimates.
      - 0 after 8 passes, and 0 after 9 passes of the ECO's reroute
      - 248,832 cells routed (top 70,092); IR drop 1.42%; port skew passes; scan flush passes on all 36 chains
      - r35_top_hash_gate_lift.rst
+   * - r36
+     - hme_top
+     - ECO of commit 3184b4a on r35's routed database: the query router's count and ready registers pulled to the west edge's ports, failing port paths straightened, changed nets estimated; fill, GDS, whole sign-off run (and the slice's whole run again)
+     - -80.4 routed, extracted
+     - -0.67
+     - passes at every corner (flow report +4.9 SS, +2.3 FF)
+     - not run (ECO on the routed database)
+     - 0 after 10 passes of the ECO's reroute
+     - 248,650 cells routed (top 69,910); slew over 320 ps at 10 pins; register clock slew 86.5 ps at 12 pins; port skew passes
+     - r36_top_port_pull.rst

@@ -11,48 +11,50 @@ the hash pipeline, the distributor, the query router and merge, the register
 block and the MBIST controller in a cross-shaped spine between the four
 copies of `hme_slice`.
 
-![routed top, run r35](runs/images/top_r35_route.png)
+![routed top, run r36](runs/images/top_r36_route.png)
 
-The routed top (run r35): the four slices around the
+The routed top (run r36): the four slices around the
 cross-shaped spine, with the line buffers in the vertical arm and a
 horizontal arm of 40 um.
 
 The slice `hme_slice` gave SIGNOFF PASS (27 checks passed) in its whole run
 on r30's database and the RTL of commit 24ebd39. Rebuilt with r30's figures
-in r34, its whole run beside r35 gave SIGNOFF OPEN with 27 checks passed,
+in r34, its whole runs beside r35 and r36 gave SIGNOFF OPEN with 27 checks passed,
 its rtl check open on a 'tool:' row in signoff/pending (it fails in the
 whole run and passes when run alone).
-The top, and so the design, is **not signed off**: its whole run on r35
-gave SIGNOFF OPEN with slack, clocks and levels open. The figures below are from the runs named
+The top, and so the design, is **not signed off**: its whole run on r36
+failed electrical (slew at 10 pins, a miss that r35 did not have) and left
+slack and clocks open; its drc, levels and goals were still running when
+these figures landed. The figures below are from the runs named
 beside them, and runs/ holds their records.
 
 ## Targets
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25, r30 and r34); top -149.7 ps at global route and -161.5 ps routed and extracted (r35, 103 endpoints, TNS -1.83 ns; r34 -179.6 ps over 955 endpoints, TNS -24.8 ns; r33 -109.1 ps over 245, TNS -5.54 ns), a miss; 13 failing endpoints take cand_ready into the response merge's read-pointer copies and the query router's count and ready registers, and the other 90 miss by at most 16.3 ps | r25, r35 |
-| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30, r34); top -5.3 ps at FF at 6 scan inputs of the block-16 hash's entry registers and -0.17 ps at SS at one endpoint (r35; r34 -30.8 ps at SS from mbist_en, r33 -0.085 ps), a miss | r25, r35 |
-| flat timing | setup and hold in every mode across both levels | on r35: func -183.5 ps setup at SS and -10.2 ps at FF (cand_ready to the merge's read-pointer copies), hold -0.2 ps at SS and -5.3 ps at FF, mbist as func, every driver annotated; a miss (r34: -198.7 ps setup, -13.2 ps hold; r33: -109.1 ps setup, -0.1 ps hold) | `check-flat-timing` on r35 |
+| core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.2 ps routed (r18, rebuilt equal in r20, r25, r30 and r34); top -80.4 ps routed and extracted (r36, 104 endpoints, TNS -0.67 ns, all in the query router's port logic; r35 -161.5 ps over 103 endpoints, TNS -1.83 ns; r33 -109.1 ps over 245, TNS -5.54 ns), a miss | r25, r36 |
+| hold at FF | 8 ps uncertainty | slice +8.1 ps routed (r30, r34); top passes at every corner in every mode in sign-off's slack check (r36; flow report +2.3 ps at FF and +4.9 ps at SS; r35 -5.3 ps at FF, r33 -0.085 ps) | r25, r36 |
+| flat timing | setup and hold in every mode across both levels | on r36: func -104.3 ps setup at SS (the query router's ready_q) and +103.6 ps at FF, hold +14.2 ps at SS and +2.3 ps at FF, mbist setup -95.9 ps, every driver annotated; a miss (r35: -183.5 ps setup, -5.3 ps hold; r33: -109.1 ps setup, -0.1 ps hold) | `check-flat-timing` on r36 |
 | insertion time, 1920x1080 | at most 1,200,000 cycles | 30 x 38,928 = 1,167,840 at POSITIONS_PER_CYCLE = 2 (the RTL of r33 to r35); 30 x 37,089 = 1,112,670 at 3 (`make bench-p3` on commit c4734de) | bench test=workload, r35 |
 | query latency | at most 10 cycles | 9 (12 with an overflow node) | bench test=latency |
 | MBIST | every macro, under 20,000 cycles | 44 macros, 5,146 cycles | bench test=mbist |
-| cells | about 112,000 as placed | 248,832 routed (top 70,092, slice 44,685 x 4), +122.2%, a miss; r34 249,517 (top 70,777), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r35 |
+| cells | about 112,000 as placed | 248,650 routed (top 69,910, slice 44,685 x 4), +122.0%, a miss; r35 248,832 (top 70,092), r30 231,173 (top 52,433) before the hold stages' cells and the send registers | `check-figures` on r25 and r36 |
 | slice outline | near-square, 52% starting utilization | 186.6 x 187.9 um, aspect 1.007, 57.5% routed with taps and macros | r14 |
-| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic of 50.1, 29.2, 41.0 and 19.7 um, a miss | `check-figures` on r35 |
-| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,603 to 2,604 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on the routed tops of r28 and r30 to r35, all 36 chains | `check-figures` on r35; `check-scan-slice` on r18; `check-scan-top` on r35 |
+| channels between slices | at most 12 um | 12 um between slices; spine stretches with no logic of 50.1, 29.2, 41.0 and 19.7 um, a miss | `check-figures` on r36 |
+| scan | 8 chains a slice, 4 at the top, within 10% | slice 890 to 891 flops, top 2,603 to 2,604 flops a chain (chains traced in the databases); the shift flush passes on r18's routed slice and on the routed tops of r28 and r30 to r35, all 36 chains | `check-figures` on r36; `check-scan-slice` on r18; `check-scan-top` on r35 (not run on r36) |
 | SLVT share | at most 25% | 0% (slice and top) | r14, r15 |
-| slew | Liberty's limit, 320 ps at SS | slice and top pass sign-off electrical (r35); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 12 pins (79.5 ps, r35; r34 72.9 ps at 53 pins) | r35 |
-| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r35's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r35 |
-| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r35 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF OPEN with 27 checks passed on r34's equal rebuild (run beside r35), rtl open on a 'tool:' row, failing in the whole run and passing alone; top: SIGNOFF OPEN on r35's database, 26 checks passed (drc, routing, lvs, equiv, rtl, gatesim, electrical, ir, bench, coverage, mutants and goals among them), slack and clocks open under their rows, levels open on the slice's 'tool:' row | r33, r35 |
+| slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (r34's rebuild, run beside r36); the top misses it at 10 pins at SS (474.7 ps) and 2 at TT on the query router's next_id_q nets, where r36's ECO timed moved cells at places inside a slice's outline (r35 passed); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 12 pins (86.5 ps, r36; r35 79.5 ps at 12 pins) | r36 |
+| static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r36's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r36 |
+| idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r36 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF OPEN with 27 checks passed on r34's equal rebuild (runs beside r35 and r36), rtl open on a 'tool:' row, failing in the whole run and passing alone; top: r36's whole run failed electrical (10 slew pins) with slack and clocks open and 23 checks passed at this landing (lvs, equiv, rtl, gatesim, ir, bench, coverage, mutants and routing among them), drc, levels and goals still running; r35's gave SIGNOFF OPEN with 26 passed | r33, r36 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
 
 The slice's rtl check stands open against the sign-off command itself, in
 a pending row whose reason starts with 'tool:'. In the slice's whole runs on
-the databases of r14 to r30 and in both whole runs on r34's rebuild (the
-second beside r35) it reports 949 of 7,753 registers whose next states
+the databases of r14 to r30 and in the three whole runs on r34's rebuild (the
+last two beside r35 and r36) it reports 949 of 7,753 registers whose next states
 differ from the RTL; the whole run beside r33
 on r30's database proved 8,064 of 8,084 registers equal, and the check run
 alone on r34's database (`signoff run signoff/hme_slice.toml --only rtl`,
