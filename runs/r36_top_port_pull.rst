@@ -129,13 +129,14 @@ Sign-off
 
 The top's whole run (`signoff run signoff/hme_top.toml -j 10 --record`,
 signoff 1.6d, from 00:38 UTC, beside the slice's whole run and the own
-checks) had, at this record's landing (03:05 UTC), passed lock, size, structure,
-design, equiv, crossings, grid, placement, bench, coverage, gatesim,
-macros, parasitics, corners, lvs, power, rtl, exceptions, constrained,
-sdc, ir, mutants and routing, with slack and clocks open under their rows
-and electrical failed; drc, levels and goals were still running, so the
-run gives no verdict here, and with electrical failed it cannot end in
-SIGNOFF PASS or OPEN.
+checks) (00:38 to 03:08 UTC) gave SIGNOFF FAIL: 25 checks passed (lock, size,
+structure, design, equiv, crossings, grid, placement, bench, coverage,
+gatesim, macros, parasitics, corners, lvs, power, rtl, exceptions,
+constrained, sdc, ir, mutants, routing, drc on 370 windows and goals),
+electrical failed, and slack, clocks and levels were open (levels on the
+slice's run beside it, which reports OPEN). Its 16 figures are in
+runs/signoff.csv (setup slack -0.080 ns, hold slack +0.0023 ns, the stripe
+at 38,928 cycles).
 
 - slack (68 of 72): setup -80.4 ps at SS in func (104 of 21,849 endpoints,
   0.67 ns in all; mbist_en to ready_q) and -72.1 ps in mbist (103
@@ -233,3 +234,9 @@ Not done
   registers, and ready_q drives qry_ready through an inverter it shares
   with the transfer gate at the router.
 - check-scan-top and check-idle-power were not run on r36.
+- Register clock slew: the ECO's clock-slew pass judges the clock nets on
+  the wires routed before its whole reroute, which lays every net afresh,
+  so a leaf net that passed before the reroute (entry_hash[366]'s) can
+  fail after it. A tighter target in the pass, or keeping the unchanged
+  clock nets' wires through the reroute, are the next steps; neither was
+  tried here.

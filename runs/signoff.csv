@@ -17,16 +17,16 @@ hme_slice,wire_length_um,443407
 hme_top,bench_mbist_cycles,5146
 hme_top,bench_query_latency,9
 hme_top,bench_stripe_cycles,38928
-hme_top,cell_area_um2,10108.6
+hme_top,cell_area_um2,10099.1
 hme_top,core_area_um2,176490
 hme_top,die_area_um2,180139
 hme_top,excepted_endpoints,0
 hme_top,exceptions,8
-hme_top,hold_slack_ns,-0.005266
+hme_top,hold_slack_ns,0.002296
 hme_top,insert_cycles_1080p,1.16784e+06
 hme_top,period_ns,1
-hme_top,power_mw,307.488
-hme_top,setup_slack_ns,-0.161457
+hme_top,power_mw,307.493
+hme_top,setup_slack_ns,-0.080431
 hme_top,synth_cells,45844
 hme_top,timed_endpoints,66153
-hme_top,wire_length_um,727249
+hme_top,wire_length_um,731317

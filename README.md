@@ -23,9 +23,8 @@ in r34, its whole runs beside r35 and r36 gave SIGNOFF OPEN with 27 checks passe
 its rtl check open on a 'tool:' row in signoff/pending (it fails in the
 whole run and passes when run alone).
 The top, and so the design, is **not signed off**: its whole run on r36
-failed electrical (slew at 10 pins, a miss that r35 did not have) and left
-slack and clocks open; its drc, levels and goals were still running when
-these figures landed. The figures below are from the runs named
+gave SIGNOFF FAIL: electrical failed (slew at 10 pins, a miss that r35 did
+not have), and slack, clocks and levels were open. The figures below are from the runs named
 beside them, and runs/ holds their records.
 
 ## Targets
@@ -46,7 +45,7 @@ beside them, and runs/ holds their records.
 | slew | Liberty's limit, 320 ps at SS | slice passes sign-off electrical (r34's rebuild, run beside r36); the top misses it at 10 pins at SS (474.7 ps) and 2 at TT on the query router's next_id_q nets, where r36's ECO timed moved cells at places inside a slice's outline (r35 passed); register clock pins have their own limit of 60 ps at TT in the clocks check, which the top misses at 12 pins (86.5 ps, r36; r35 79.5 ps at 12 pins) | r36 |
 | static IR drop | 3% in all (1% slice, 2% top) | slice 0.72% (sign-off ir, r25); top 1.42% on VDD and 1.28% on VSS in r36's whole run, with M8 and M9 straps 1.8 um wide every 5.6 um and M7 every 5.4 um | r25, r36 |
 | idle power | at most 15% of full load | 3.6% on r30's final netlists (3.62 of 100.51 mW of standard-cell power at TT; the top's own cells 11.2%, each slice 0.7 to 0.8%); not measured on r31 to r36 (the run takes about 2 hours 20 minutes alone) | `check-idle-power` on r30 |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF OPEN with 27 checks passed on r34's equal rebuild (runs beside r35 and r36), rtl open on a 'tool:' row, failing in the whole run and passing alone; top: r36's whole run failed electrical (10 slew pins) with slack and clocks open and 23 checks passed at this landing (lvs, equiv, rtl, gatesim, ir, bench, coverage, mutants and routing among them), drc, levels and goals still running; r35's gave SIGNOFF OPEN with 26 passed | r33, r36 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS in its whole run on r30's database (r33), SIGNOFF OPEN with 27 checks passed on r34's equal rebuild (runs beside r35 and r36), rtl open on a 'tool:' row, failing in the whole run and passing alone; top: SIGNOFF FAIL on r36's database, 25 checks passed (drc, routing, lvs, equiv, rtl, gatesim, ir, bench, coverage, mutants and goals among them), electrical failed on 10 slew pins, slack and clocks open under their rows, levels open on the slice's 'tool:' row; r35's gave SIGNOFF OPEN with 26 passed | r33, r36 |
 
 Figures from the flow rest on typical-only SRAM views with a 10% derate,
 and are estimates. Every miss stands in signoff/pending with its figure.
