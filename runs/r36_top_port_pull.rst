@@ -121,8 +121,13 @@ from 137.9, 147.5 um to 125.2, 192.0 um), so the nets from next_id_q[0] and
 Commit d786415 keeps a moved cell off the blocks and legalizes the moved
 cells before any timing; on r35's routed database, up to the setup repair,
 those nets then read 348 to 354 ps before the slew pass, which repairs what
-it sees, and func setup reads -90.9 ps after the repair. That flow has not
-been run to a routed layout.
+it sees, and func setup reads -90.9 ps after the repair. Run to a routed
+layout in a build folder of its own beside r36's sign-off (the same make
+targets, 01:20 to 03:13 UTC, flow reports only, no sign-off run), it gave
+func setup -111.4 ps at SS (TNS -0.91 ns), mbist -40.9 ps, hold +3.5 ps at
+SS and +1.9 ps at FF, and 2 pins over 320 ps of slew at SS (355.4 ps at
+_67617_/A): fewer slew misses than r36 but a worse setup slack, so it is no
+clear step.
 
 Sign-off
 --------
@@ -226,9 +231,8 @@ it.
 Not done
 --------
 
-- The flow of commit d786415 was not run to a routed layout here; the
-  ECO from r35's routed database takes about 95 minutes and a whole
-  sign-off run of the top about two hours.
+- The layout of commit d786415's flow (above) had no sign-off run; a
+  whole sign-off run of the top takes about two hours.
 - The query router's port logic still misses: the count takes mbist_en
   and the transfer gate, which stay at the router's side of the moved
   registers, and ready_q drives qry_ready through an inverter it shares
